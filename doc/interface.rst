@@ -245,8 +245,10 @@ others.
 
 The header is BCH(32,24): bytes HB0..HB2 in bits 0 to 23 and parity in bits 24
 to 31. A subpacket is BCH(64,56): bytes SB0..SB6 in bits 0 to 55 and parity in
-bits 56 to 63. Both use the generator 1 + x^6 + x^7 + x^8, with the parity
-register cleared before the first bit and the data bits entered LSB first. A
+bits 56 to 63. Both use the generator 1 + x^6 + x^7 + x^8. The parity is
+computed in an 8-bit register p, cleared before the first data bit. For each
+data bit d, LSB first, f = d XOR p[0], p is shifted right by one, and p is
+XORed with 0x83 when f is 1. Parity bit j of the codeword is then p[j]. A
 single-bit error in a codeword is corrected and counted; two or more make the
 codeword uncorrectable and are counted, and the packet is then not stored.
 
@@ -365,8 +367,9 @@ allocated to s, the first n_s = min(A_s, floor(acc_s + r_s)) of those slots
 are data slots and the rest stuff slots, and acc_s becomes the fractional
 part of acc_s + r_s. While the stream holds more than 128 symbols (the
 high-water mark, counting its rate buffer and the packer's queue), every
-allocated slot is a data slot. A data slot is sent as a stuff slot while the
-stream holds fewer than four symbols.
+allocated slot is a data slot. A data slot is sent as a stuff slot while fewer than four of the stream's
+symbols are in the packer's queue, which holds words read from the rate
+buffer at least three cycles earlier.
 
 r_s is ``RATE_OVERRIDE`` when its enable is set, else the measured rate of
 section 6.4 while it is valid, else 0. acc_s is cleared while port s is not
@@ -377,8 +380,10 @@ running and whenever a new table becomes active.
 
 For each port, on each active line start (``rate_mark``) the calculator adds
 ``rate_symbols`` to a sum S and counts the MTPs M that have started since the
-window began. A window begins at a line start and ends 64 line starts later;
-it is discarded if any of those 64 line starts has ``rate_first`` set. At the
+window began. A window begins at a line start and ends 64 line starts later.
+S adds the ``rate_symbols`` of those 64 later line starts, and M counts the
+MTPs that start strictly between the opening and the closing line start. The
+window is discarded if any of those 64 line starts has ``rate_first`` set. At the
 end of a window that is kept, the rate becomes floor(1024 S / M), which is
 S / (4M) slots per MTP in 6.12 fixed point, saturated at 0x3FFFF, and is
 marked valid. A new window begins at the line start that ends the last one.
