@@ -1,0 +1,193 @@
+// ===========================================================================
+// mtp_stream.sv
+// Prefetch queue and fill state of one stream
+// ===========================================================================
+
+module mtp_stream #(
+  parameter int QUEUE_WORDS = 4
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         port_run,
+  input  logic [17:0]                  rate,
+  input  logic                         slot_valid,
+  input  logic                         slot_header,
+  input  logic                         slot_new_table,
+  input  logic                         slot_owned,
+  output logic                         claim,
+  output logic [QUEUE_WORDS-1:0]       read_select,
+  output logic [2:0]                   read_offset,
+  output logic [QUEUE_WORDS-1:0][62:0] queue_words,
+  output logic                         rb_rd_req,
+  input  logic                         rb_rd_valid,
+  input  logic [63:0]                  rb_rd_data,
+  input  logic [8:0]                   rb_level,
+  output logic                         parity_error
+);
+
+  localparam int RESERVE_BITS = $clog2(QUEUE_WORDS + 1);
+  localparam int SYMBOL_BITS  = $clog2(7 * QUEUE_WORDS + 1);
+  localparam int HIGH_WATER   = 128;
+
+  localparam logic [RESERVE_BITS-1:0] RESERVE_FULL = RESERVE_BITS'(QUEUE_WORDS);
+
+  logic clear;
+
+  assign clear = rst | ~port_run;
+
+  // ---------------------------------------------------------------------------
+  // Refill requests
+  // ---------------------------------------------------------------------------
+
+  logic [3:1]              request_age;
+  logic [1:0]              requests_unseen;
+  logic                    buffer_ready;
+  logic                    request_next;
+  logic                    arrival;
+  logic [RESERVE_BITS-1:0] reserved;
+  logic                    pop;
+
+  // A request shows in rb_level two cycles later
+  assign requests_unseen = {1'b0, rb_rd_req} + {1'b0, request_age[1]};
+  assign buffer_ready    = rb_level > {7'd0, requests_unseen};
+  assign request_next    = ((reserved < RESERVE_FULL) | pop) & buffer_ready;
+
+  // Data returns three cycles after the request
+  assign arrival = rb_rd_valid & request_age[3] & port_run;
+
+  // Request pipeline
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      rb_rd_req   <= 1'b0;
+      request_age <= '0;
+      reserved    <= '0;
+    end else begin
+      rb_rd_req   <= request_next;
+      request_age <= {request_age[2:1], rb_rd_req};
+      reserved    <= reserved + RESERVE_BITS'(request_next) - RESERVE_BITS'(pop);
+    end
+  end
+
+  // Parity of every word read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parity_error <= 1'b0;
+    end else begin
+      assert (!(request_age[3] && port_run) || rb_rd_valid);
+      parity_error <= arrival & (^rb_rd_data);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Prefetch queue
+  // ---------------------------------------------------------------------------
+
+  logic [QUEUE_WORDS-1:0] write_select;
+
+  // Write pointer
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      write_select <= QUEUE_WORDS'(1);
+    end else if (arrival) begin
+      write_select <= {write_select[QUEUE_WORDS-2:0], write_select[QUEUE_WORDS-1]};
+    end
+  end
+
+  // Storage
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < QUEUE_WORDS; word++) begin
+      if (arrival && write_select[word]) begin
+        queue_words[word] <= rb_rd_data[62:0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill budget
+  // ---------------------------------------------------------------------------
+
+  logic [6:0]  budget;
+  logic [11:0] fraction;
+  logic [18:0] fraction_sum;
+
+  assign fraction_sum = {1'b0, rate} + {7'd0, fraction};
+
+  // Each owned slot uses one unit of budget, also when it leaves as stuff
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      budget   <= '0;
+      fraction <= '0;
+    end else if (slot_valid && slot_header) begin
+      if (slot_new_table) begin
+        {budget, fraction} <= {1'b0, rate};
+      end else begin
+        {budget, fraction} <= fraction_sum;
+      end
+    end else if (slot_valid && slot_owned && budget != '0) begin
+      budget <= budget - 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // High-water mark
+  // ---------------------------------------------------------------------------
+
+  logic [9:0]             words_outside;
+  logic [12:0]            symbols_held;
+  logic [SYMBOL_BITS-1:0] symbols;
+  logic                   above_high_water;
+
+  // A word requested two cycles ago is in neither rb_level nor symbols
+  assign words_outside = {1'b0, rb_level} + {9'd0, request_age[2]};
+  assign symbols_held  = {words_outside, 3'b000} - {3'b000, words_outside} + 13'(symbols);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      above_high_water <= 1'b0;
+    end else begin
+      above_high_water <= symbols_held > 13'(HIGH_WATER);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Claims and funnel position
+  // ---------------------------------------------------------------------------
+
+  assign claim = slot_valid & slot_owned & ((budget != '0) | above_high_water) & (symbols >= SYMBOL_BITS'(4));
+  assign pop   = claim & (read_offset >= 3'd3);
+
+  // A word is counted from the cycle in which its data returns, a cycle
+  // before it is in the queue. This is safe because a slot claimed then
+  // reads the queue one cycle later.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      symbols <= '0;
+    end else begin
+      case ({request_age[2], claim})
+        2'b10:   symbols <= symbols + SYMBOL_BITS'(7);
+        2'b01:   symbols <= symbols - SYMBOL_BITS'(4);
+        2'b11:   symbols <= symbols + SYMBOL_BITS'(3);
+        default: symbols <= symbols;
+      endcase
+    end
+  end
+
+  // Funnel position
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      read_offset <= '0;
+    end else if (claim) begin
+      read_offset <= pop ? read_offset - 3'd3 : read_offset + 3'd4;
+    end
+  end
+
+  // Read pointer
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      read_select <= QUEUE_WORDS'(1);
+    end else if (pop) begin
+      read_select <= {read_select[QUEUE_WORDS-2:0], read_select[QUEUE_WORDS-1]};
+    end
+  end
+
+endmodule

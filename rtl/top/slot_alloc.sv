@@ -1,0 +1,86 @@
+// ===========================================================================
+// slot_alloc.sv
+// Active slot table and ACT header sequence
+// ===========================================================================
+
+module slot_alloc (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [5:0]   slot,
+  input  logic         header_count,
+  // The entry of slot 0 is ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [255:0] shadow_table,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         trigger_pending,
+  output logic         trigger_done,
+  output logic [8:0]   header_symbol,
+  output logic         table_switch,
+  output logic         allocated,
+  output logic [2:0]   stream
+);
+
+  localparam logic [8:0] MTP_HEADER = 9'h11C;
+  localparam logic [8:0] ACT_BS     = 9'h1BC;
+  localparam logic [8:0] ACT_BE     = 9'h1FB;
+
+  // ---------------------------------------------------------------------------
+  // ACT sequence
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] act_step;
+
+  always_comb begin
+    case (act_step)
+      3'd0:    header_symbol = trigger_pending ? ACT_BS : MTP_HEADER;
+      3'd1:    header_symbol = ACT_BE;
+      3'd2:    header_symbol = ACT_BE;
+      3'd3:    header_symbol = ACT_BS;
+      default: header_symbol = MTP_HEADER;
+    endcase
+  end
+
+  // The table is copied in the header of the MTP after the fourth ACT header
+  assign table_switch = header_count & (act_step == 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act_step <= '0;
+    end else if (header_count) begin
+      case (act_step)
+        3'd0:    act_step <= trigger_pending ? 3'd1 : 3'd0;
+        3'd4:    act_step <= '0;
+        default: act_step <= act_step + 1'b1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trigger_done <= 1'b0;
+    end else begin
+      trigger_done <= table_switch;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Active table
+  // ---------------------------------------------------------------------------
+
+  logic [63:1][3:0] active_table;
+  logic [63:0][3:0] lookup_table;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_table <= '0;
+    end else if (table_switch) begin
+      active_table <= shadow_table[255:4];
+    end
+  end
+
+  // Slot 0 is the header and never allocated
+  assign lookup_table = {active_table, 4'b0000};
+  assign allocated    = lookup_table[slot][3];
+  assign stream       = lookup_table[slot][2:0];
+
+endmodule
