@@ -1,0 +1,141 @@
+// ===========================================================================
+// rb_ctrl.sv
+// Rate-buffer write queue, arbitration and pointers
+// ===========================================================================
+
+module rb_ctrl (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        wr_valid,
+  input  logic [63:0] wr_data,
+  output logic        credit,
+  input  logic        rd_req,
+  output logic        rd_valid,
+  output logic [8:0]  level,
+  output logic [15:0] dropped,
+  output logic        overflow,
+  output logic        ram_ce,
+  output logic        ram_we,
+  output logic [7:0]  ram_addr,
+  output logic [63:0] ram_wdata
+);
+
+  // ---------------------------------------------------------------------------
+  // Write queue
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] queue [4];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [2:0]  queue_count;
+  logic        queue_ready;
+  logic        push;
+  logic        pop;
+
+  // Push needs no full check because the partition spends a credit per word.
+  assign push        = wr_valid & ~rst;
+  assign queue_ready = queue_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[queue_tail] <= wr_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head  <= 2'd0;
+      queue_tail  <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (push) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port arbitration
+  // ---------------------------------------------------------------------------
+
+  logic       read_request;
+  logic       read_go;
+  logic       write_go;
+  logic       drop;
+  logic       full;
+  logic [7:0] read_pointer;
+  logic [7:0] write_pointer;
+
+  // A request takes the port even when the buffer is empty and is then not
+  // performed. This keeps the level compare out of the SRAM write path.
+  assign full     = level[8];
+  assign read_go  = read_request & (level != 9'd0);
+  assign pop      = ~read_request & queue_ready;
+  assign write_go = pop & ~full;
+  assign drop     = pop & full;
+
+  assign ram_ce    = read_request | write_go;
+  assign ram_we    = ~read_request;
+  assign ram_addr  = read_request ? read_pointer : write_pointer;
+  assign ram_wdata = queue[queue_head];
+
+  // ---------------------------------------------------------------------------
+  // Pointers and level
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_request  <= 1'b0;
+      read_pointer  <= 8'd0;
+      write_pointer <= 8'd0;
+      level         <= 9'd0;
+    end else begin
+      read_request <= rd_req;
+      if (read_go) begin
+        read_pointer <= read_pointer + 8'd1;
+        level        <= level - 9'd1;
+      end
+      if (write_go) begin
+        write_pointer <= write_pointer + 8'd1;
+        level         <= level + 9'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data valid, credits and drops
+  // ---------------------------------------------------------------------------
+
+  logic read_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_done <= 1'b0;
+      rd_valid  <= 1'b0;
+      credit    <= 1'b0;
+      overflow  <= 1'b0;
+      dropped   <= 16'd0;
+    end else begin
+      read_done <= read_go;
+      rd_valid  <= read_done;
+      credit    <= pop;
+      overflow  <= drop;
+      dropped   <= dropped + {15'd0, drop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && queue_count == 3'd4 && !pop));
+    end
+  end
+
+endmodule
