@@ -1,0 +1,58 @@
+// ===========================================================================
+// ring_bridge_dst.sv
+// Destination side of a ring register bridge
+// ===========================================================================
+
+module ring_bridge_dst (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        br_req,
+  input  logic        br_write,
+  input  logic [7:0]  br_addr,
+  input  logic [31:0] br_wdata,
+  output logic        br_ack,
+  output logic [31:0] br_rdata,
+  output logic        br_err,
+  output logic        reg_wr,
+  output logic        reg_rd,
+  output logic [7:0]  reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_err
+);
+
+  logic request_sync;
+  logic access;
+
+  sync_2ff u_sync_req (
+    .clk (clk),
+    .d   (br_req),
+    .q   (request_sync)
+  );
+
+  // Address, data and direction are held by the source while the request is
+  // up, so they are used here without capture flops.
+  assign access    = request_sync & ~br_ack & ~rst;
+  assign reg_wr    = access & br_write;
+  assign reg_rd    = access & ~br_write;
+  assign reg_addr  = br_addr;
+  assign reg_wdata = br_wdata;
+
+  // Reset never raises the acknowledge and never drops it early. Dropping it
+  // before the request falls would repeat the access once the reset ends.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      br_ack <= 1'b1;
+    end else if (!request_sync) begin
+      br_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_rd) begin
+      br_rdata <= reg_rdata;
+      br_err   <= reg_err;
+    end
+  end
+
+endmodule
