@@ -307,8 +307,8 @@ Bits            Content
 ``rb_wr_valid`` is high for one cycle per word. The partition holds four
 credits after ``core_rst_n`` is released, spends one per word and regains one
 for every cycle in which ``rb_credit`` is high. It writes only with a credit.
-While ``core_rst_n`` is low, ``rb_wr_valid`` is low and credits return to
-four.
+From the first ``core_clk`` edge at which ``core_rst_n`` is low,
+``rb_wr_valid`` is low and credits return to four.
 
 5.5 Crossing FIFO overflow
 --------------------------
@@ -475,8 +475,11 @@ in that cycle.
   in a port) and are reached through the node's bridge. A write is posted:
   it is answered ACK and carried out later, in the order received. A read is
   posted and its result kept for COLLECT.
-- A WRITE or READ while the bridge holds an open access, or a result that
-  has not been collected, is answered BUSY and has no effect.
+- A WRITE or READ of 0x40 to 0xFF while the bridge holds an open access,
+  and a READ of any address while a result has not been collected, is
+  answered BUSY and has no effect. A WRITE of 0x00 to 0x3F is always
+  carried out, so the node's own registers stay usable while rx_clk is
+  stopped.
 - COLLECT answers DATA, TIMEOUT or ERROR once and then clears the result, or
   NOTREADY while the access is open. COLLECT with nothing posted answers
   ERROR.
