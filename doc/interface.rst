@@ -475,11 +475,13 @@ in that cycle.
   in a port) and are reached through the node's bridge. A write is posted:
   it is answered ACK and carried out later, in the order received. A read is
   posted and its result kept for COLLECT.
-- A WRITE or READ of 0x40 to 0xFF while the bridge holds an open access,
-  and a READ of any address while a result has not been collected, is
-  answered BUSY and has no effect. A WRITE of 0x00 to 0x3F is always
-  carried out, so the node's own registers stay usable while rx_clk is
-  stopped.
+- A WRITE or READ of 0x40 to 0xFF is answered BUSY, with no effect, while
+  the bridge is busy: an access is open, or the other domain is still
+  finishing its side of the handshake after a time-out.
+- A READ of any address is answered BUSY while a posted read is open or its
+  result has not been collected.
+- A WRITE of 0x00 to 0x3F is always carried out, so the node's own registers
+  stay usable while rx_clk is stopped.
 - COLLECT answers DATA, TIMEOUT or ERROR once and then clears the result, or
   NOTREADY while the access is open. COLLECT with nothing posted answers
   ERROR.
