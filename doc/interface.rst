@@ -327,7 +327,10 @@ sends anything else, so the stream stays framed.
 At the first pixel of each active line the partition toggles ``rate_mark`` and
 in the same cycle sets ``rate_first`` (1 for the first active line of a frame)
 and ``rate_symbols`` (three times the pixels of the previous active line, plus
-3; 3 after rx reset). They hold until the next active line starts.
+3). They hold until the next active line starts. Rx reset clears
+``rate_mark`` and ``rate_symbols`` to 0 and 3 and sets ``rate_first``, so a
+line start that the top sees from the reset falls in a window that is
+discarded.
 
 6 Top datapath
 ==============
@@ -415,7 +418,9 @@ free entry. Otherwise it waits, so the FIFO never overflows.
 [18l+8 : 18l]. A word is taken by the PHY at a rising edge of ``link_clk`` at
 which ``dp_ready`` is 1, and the next word appears after that edge. If the
 FIFO is empty then, the next word is all zero, and from the first word taken
-from the FIFO after link reset onward this counts as an underflow.
+from the FIFO after link reset onward this counts as an underflow. The link
+side reports underflows to core_clk by a toggle, which link reset clears, so
+a link reset while the toggle is 1 adds one to ``UNDERFLOWS``.
 
 7 Register ring
 ===============
