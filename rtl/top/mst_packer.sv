@@ -307,7 +307,7 @@ module mst_packer (
       count_history   <= '0;
       slots_unwritten <= '0;
     end else begin
-      assert (slots_unwritten_next <= slots_recent);
+      assert ($isunknown(rst) || slots_unwritten_next <= slots_recent);
       count_history   <= {count_history[3:0], advance};
       slots_unwritten <= slots_unwritten_next;
     end

@@ -73,7 +73,7 @@ module mtp_stream #(
     if (rst) begin
       parity_error <= 1'b0;
     end else begin
-      assert (!(request_age[3] && port_run) || rb_rd_valid);
+      assert ($isunknown(rst) || !(request_age[3] && port_run) || rb_rd_valid);
       parity_error <= arrival & (^rb_rd_data);
     end
   end

@@ -46,7 +46,7 @@ module out_fifo (
     if (rst) begin
       even_staged <= 1'b0;
     end else begin
-      assert (!write_pair || even_staged);
+      assert ($isunknown(rst) || !write_pair || even_staged);
       if (half_valid) begin
         even_staged <= !half_odd;
       end

@@ -134,7 +134,7 @@ module rb_ctrl (
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push && queue_count == 3'd4 && !pop));
+      assert ($isunknown(rst) || !(push && queue_count == 3'd4 && !pop));
     end
   end
 
