@@ -172,7 +172,7 @@ module hdmi_timing (
   always_ff @(posedge clk) begin
     if (rst) begin
       rate_mark    <= 1'b0;
-      rate_first   <= 1'b0;
+      rate_first   <= 1'b1;
       rate_symbols <= 14'd3;
     end else if (line_start) begin
       rate_mark    <= !rate_mark;
