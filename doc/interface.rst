@@ -480,20 +480,23 @@ in that cycle.
   in a port) and are reached through the node's bridge. A write is posted:
   it is answered ACK and carried out later, in the order received. A read is
   posted and its result kept for COLLECT.
-- A WRITE or READ of 0x40 to 0xFF is answered BUSY, with no effect, while
-  the bridge is busy: an access is open, or the other domain is still
-  finishing its side of the handshake after a time-out.
-- A READ of any address is answered BUSY while a posted read is open or its
-  result has not been collected.
-- A WRITE of 0x00 to 0x3F is always carried out, so the node's own registers
-  stay usable while rx_clk is stopped.
+- The bridge is open from a remote access until the other domain
+  acknowledges or 256 ring_clk cycles pass. After a time-out it drains
+  until the other domain has finished its side of the handshake.
+- A WRITE is answered BUSY, with no effect, while the bridge is open, and
+  ACK otherwise. A remote WRITE that arrives while the bridge drains is
+  dropped and sets the node's time-out flag.
+- A READ is answered BUSY, with no effect, while the bridge is open or a
+  result has not been collected, and ACK otherwise. A remote READ that
+  arrives while the bridge drains ends with ERROR.
+- Local registers therefore stay usable while a stopped rx_clk keeps the
+  bridge draining.
 - COLLECT answers DATA, TIMEOUT or ERROR once and then clears the result, or
   NOTREADY while the access is open. COLLECT with nothing posted answers
   ERROR.
 - An access whose other domain has not answered within 256 ring_clk cycles
   ends with TIMEOUT (for a read) or sets the time-out flag of the node (for a
-  write). The bridge stays busy until the other domain has finished its side
-  of the handshake.
+  write).
 - Writes to read-only or unmapped addresses are answered ACK and ignored.
 
 7.3 Bridges
