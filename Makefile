@@ -1,0 +1,289 @@
+# ===========================================================================
+# Makefile
+# Builds each level from RTL to placed layout
+# ===========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := ci-flow
+
+BUILD           ?= build
+NUM_CORES       ?= 4
+PYTHON          ?= python3
+FLOW_HOME       ?= /opt/orfs/flow
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+WIRE_RC      := $(PLATFORM_DIR)/setRC.tcl
+
+# $(call kit_libs,CORNER): LVT first, then SLVT
+kit_libs = $(foreach vt,LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz))
+LIBS_SS := $(strip $(call kit_libs,SS))
+LIBS_TT := $(strip $(call kit_libs,TT))
+LIBS_FF := $(strip $(call kit_libs,FF))
+
+# DFFHQx4 has no scan twin, so it is barred beside the platform's list.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+LEVELS := hdmi_port
+-include $(wildcard flow/*/level.mk)
+include tools/flow.mk
+
+# $(call json_list,FILE,KEY): a list from a design file; for a list of
+# objects, their "port" fields
+json_list = $(shell test -f $(1) && $(PYTHON) -c 'import json, sys; \
+  items = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
+  print(" ".join(item["port"] if isinstance(item, dict) else item for item in items))' $(1) $(2))
+
+define level_defaults
+$(1)_TOP          ?= $(1)
+$(1)_JSON         ?= designs/$(1).json
+$(1)_RTL          ?= $$(call json_list,$$($(1)_JSON),files)
+$(1)_INCLUDE      ?= $$(call json_list,$$($(1)_JSON),inc)
+$(1)_CLOCKS       ?= $$(call json_list,$$($(1)_JSON),clocks)
+$(1)_SDC          ?= constraints/$(1)_func.sdc
+$(1)_SDC_SHIFT    ?= constraints/$(1)_shift.sdc
+$(1)_CONFIG       ?= flow/$(1)/config.mk
+$(1)_TARGETS      ?= flow/$(1)/floorplan_targets.tcl
+$(1)_LAYOUT_FILES ?= $$(filter-out $$($(1)_TARGETS) $$($(1)_CONFIG),$$(wildcard flow/$(1)/*))
+$(1)_SCAN_OUT     ?= scan_out
+$(1)_SCAN_EN      ?= scan_en
+$(1)_BLACKBOXES   ?=
+$(1)_LIBS_SS      ?=
+$(1)_DEPS         ?=
+$(1)_EXTRA_INPUTS ?=
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_defaults,$(level))))
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stamp holds the sha256 of a stage's input files and settings, and is
+# rewritten only when that changes, so make's date check follows content.
+hash_of = { printf '%s\n' "$(strip $(2))"; sha256sum $(sort $(1)) | cut -c1-64; } \
+  | sha256sum | cut -c1-64
+
+define write_stamp
+@mkdir -p $(dir $(1))
+@new=$$($(call hash_of,$(2),$(3))); \
+  if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$new" ]; then \
+    echo "$$new" > $(1); echo "$(notdir $(basename $(1))): inputs changed"; \
+  fi
+endef
+
+# Inputs shared by several stages
+sdc_files    = $(wildcard constraints/$(1)_*.sdc) constraints/common_margins.sdc
+layout_files = $($(1)_CONFIG) $($(1)_LAYOUT_FILES) $(LAYOUT_HOOKS) $(call sdc_files,$(1))
+LAYOUT_HOOKS = flow/scan_trace.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/export_stage.tcl
+results      = $(abspath $(BUILD)/$(1)/orfs/results/asap7/$(1)/base)
+logs         = $(BUILD)/$(1)/logs
+
+# ---------------------------------------------------------------------------
+# Stock flow on a level
+# ---------------------------------------------------------------------------
+# $(call stock_flow,LEVEL,TARGETS). The do- targets run their steps without
+# date checks; the stamps have decided already.
+stock_flow = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(PNR_VARS) \
+  DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/netlist.v) \
+  -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc $(2)
+
+# $(call export_stage,LEVEL,ODB,DEF[,NETLIST,CHECK_NETLIST])
+export_stage = EXPORT_ODB=$(call results,$(1))/$(2) EXPORT_DEF=$(3) \
+  $(if $(4),EXPORT_NETLIST=$(4) EXPORT_REMOVE_CELLS='TAPCELL*') \
+  $(if $(5),EXPORT_CHECK_NETLIST=$(5) EXPORT_DROP_PORT=$($(1)_SCAN_OUT)) \
+  $(PNR_RUN) flow/export_stage.tcl > $(call logs,$(1))/export_$(basename $(notdir $(3))).log 2>&1
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+synth-%: $(BUILD)/%/synth/netlist.v ;
+
+$(BUILD)/%/stamps/synth.sha: FORCE $$($$*_DEPS)
+	$(call write_stamp,$@,$($*_RTL) $(call sdc_files,$*) $(SYNTH_INPUTS) $($*_LIBS_SS) $($*_EXTRA_INPUTS), \
+	  $($*_TOP) $($*_INCLUDE) $($*_BLACKBOXES) $(DONT_USE) $(LIBS_SS) $($*_LIBS_SS))
+
+$(BUILD)/%/synth/netlist.v: $(BUILD)/%/stamps/synth.sha
+	@echo "synth-$*: $(words $($*_RTL)) RTL files"
+	@test -n "$($*_RTL)" || { echo "synth-$*: no RTL (designs/$*.json or $*_RTL=)"; exit 1; }
+	$(call synth_run,$*,$(BUILD)/$*/synth)
+	cp $(BUILD)/$*/synth/$($*_TOP).v $@
+
+# ---------------------------------------------------------------------------
+# Floorplan: outline, pins, scan swap, taps, grid
+# ---------------------------------------------------------------------------
+floorplan-%: $(BUILD)/%/floorplan.def ;
+
+$(BUILD)/%/stamps/floorplan.sha: $(BUILD)/%/synth/netlist.v FORCE
+	$(call write_stamp,$@,$< $(call layout_files,$*),$(DONT_USE) $(NUM_CORES) $(FLOW_HOME))
+
+$(BUILD)/%/floorplan.def: $(BUILD)/%/stamps/floorplan.sha
+	@echo "floorplan-$*: log in $(call logs,$*)/floorplan.log"
+	@mkdir -p $(call results,$*) $(call logs,$*)
+	cp $(BUILD)/$*/synth/netlist.v $(call results,$*)/1_2_yosys.v
+	echo "source $(abspath $($*_SDC))" > $(call results,$*)/1_2_yosys.sdc
+	$(call stock_flow,$*,do-1_synth do-floorplan) > $(call logs,$*)/floorplan.log 2>&1 \
+	  || { tail -30 $(call logs,$*)/floorplan.log; exit 1; }
+	grep -E "^scan swap" $(call logs,$*)/floorplan.log || true
+	$(call export_stage,$*,2_floorplan.odb,$@)
+
+# ---------------------------------------------------------------------------
+# Placement: first placement, scan stitch, placement, repair, legalization
+# ---------------------------------------------------------------------------
+place-%: $(BUILD)/%/place.def ;
+
+$(BUILD)/%/stamps/place.sha: $(BUILD)/%/floorplan.def FORCE
+	$(call write_stamp,$@,$< $(call layout_files,$*),$(DONT_USE) $(NUM_CORES) $(FLOW_HOME))
+
+$(BUILD)/%/place.def: $(BUILD)/%/stamps/place.sha
+	@echo "place-$*: log in $(call logs,$*)/place.log"
+	$(call stock_flow,$*,do-place) > $(call logs,$*)/place.log 2>&1 \
+	  || { tail -30 $(call logs,$*)/place.log; exit 1; }
+	grep -E "^scan stitch" $(call logs,$*)/place.log || true
+	$(call export_stage,$*,3_place.odb,$@,$(BUILD)/$*/place.v,$(BUILD)/$*/place_check.v)
+
+# ---------------------------------------------------------------------------
+# Placed timing at SS, functional mode
+# ---------------------------------------------------------------------------
+timing-%: $(BUILD)/%/reports/timing_func_ss.rpt
+	@grep -E "^(wns|tns|cells|slvt)" $<
+
+$(BUILD)/%/stamps/timing.sha: $(BUILD)/%/place.def FORCE
+	$(call write_stamp,$@,$< flow/report_timing.tcl $(call sdc_files,$*),$(LIBS_SS))
+
+$(BUILD)/%/reports/timing_func_ss.rpt: $(BUILD)/%/stamps/timing.sha
+	@mkdir -p $(dir $@)
+	REPORT_ODB=$(call results,$*)/3_place.odb REPORT_SDC=$(abspath $($*_SDC)) \
+	  REPORT_LIBS='$(LIBS_SS) $($*_LIBS_SS)' REPORT_WIRE_RC=$(WIRE_RC) REPORT_FILE=$@ \
+	  $(PNR_RUN) flow/report_timing.tcl > $(call logs,$*)/timing.log 2>&1 \
+	  || { tail -30 $(call logs,$*)/timing.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Checks of the placed level
+# ---------------------------------------------------------------------------
+# Constraints in both modes (unconstrained endpoints, patterns that match
+# nothing), supplies and macros, then floorplan and scan targets.
+check-%: $(BUILD)/%/reports/checks.txt
+	@cat $<
+
+$(BUILD)/%/stamps/check.sha: $(BUILD)/%/place.def FORCE
+	$(call write_stamp,$@,$< flow/check_constraints.tcl flow/check_floorplan.tcl flow/scan_trace.tcl \
+	  $($*_TARGETS) $($*_CONFIG) $(call sdc_files,$*),$(LIBS_SS))
+
+$(BUILD)/%/reports/checks.txt: $(BUILD)/%/stamps/check.sha
+	@mkdir -p $(dir $@)
+	@rm -f $@.tmp
+	for mode_sdc in $($*_SDC) $($*_SDC_SHIFT); do \
+	  CHECK_ODB=$(call results,$*)/3_place.odb CHECK_SDC=$(abspath $$mode_sdc) \
+	    CHECK_LIBS='$(LIBS_SS) $($*_LIBS_SS)' CHECK_WIRE_RC=$(WIRE_RC) CHECK_REPORT=$(abspath $@.tmp) \
+	    $(PNR_RUN) flow/check_constraints.tcl > $(call logs,$*)/check_$$(basename $$mode_sdc .sdc).log 2>&1 \
+	    || { cat $@.tmp; tail -5 $(call logs,$*)/check_$$(basename $$mode_sdc .sdc).log; exit 1; }; \
+	done
+	$(call check_floorplan,$*,$(BUILD)/$*/place.def) >> $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# $(call check_floorplan,LEVEL,DEF)
+check_floorplan = CHECK_DEF=$(2) CHECK_TARGETS=$($(1)_TARGETS) CHECK_CONFIG=$($(1)_CONFIG) \
+  CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
+  openroad -exit -no_init -no_splash flow/check_floorplan.tcl 2>&1 | grep -E "^(check|FAIL|pass)"
+
+# Each case under tests/cases/floorplan_* spoils the placed DEF in one way,
+# and the check must fail on it, at the check that its "fails:" line names.
+test-check-floorplan-%: $(BUILD)/%/place.def
+	@mkdir -p $(BUILD)/$*/cases
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  expected=$$(sed -n 's/^# fails: //p' $$case); \
+	  CASE_IN=$< CASE_OUT=$(BUILD)/$*/cases/$$name.def CASE_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
+	    openroad -exit -no_init -no_splash $$case > $(BUILD)/$*/cases/$$name.log 2>&1; \
+	  if $(call check_floorplan,$*,$(BUILD)/$*/cases/$$name.def) > $(BUILD)/$*/cases/$$name.txt; then \
+	    echo "$$name: the check passed a spoiled layout"; exit 1; \
+	  elif ! grep -q "^check $$expected: FAIL" $(BUILD)/$*/cases/$$name.txt; then \
+	    echo "$$name: failed, but not at $$expected"; cat $(BUILD)/$*/cases/$$name.txt; exit 1; \
+	  else \
+	    echo "$$name: $$(grep "^check $$expected: FAIL" $(BUILD)/$*/cases/$$name.txt)"; \
+	  fi; \
+	done
+
+# ---------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ---------------------------------------------------------------------------
+equiv-%: $(BUILD)/%/equivalence/result.txt
+	@cat $<
+
+$(BUILD)/%/stamps/equivalence.sha: $(BUILD)/%/place.def FORCE
+	$(call write_stamp,$@,$(BUILD)/$*/place_check.v $($*_RTL) $(EQUIVALENCE_INPUTS), \
+	  $($*_CLOCKS) $($*_SCAN_EN) $($*_SCAN_OUT) $(LIBS_SS) $($*_LIBS_SS))
+
+$(BUILD)/%/equivalence/result.txt: $(BUILD)/%/stamps/equivalence.sha
+	$(call equivalence_run,$*,$(BUILD)/$*/place_check.v,$(BUILD)/$*/equivalence)
+
+# ---------------------------------------------------------------------------
+# Picture of the placed layout
+# ---------------------------------------------------------------------------
+picture-%: $(BUILD)/%/place.png ;
+
+$(BUILD)/%/stamps/picture.sha: $(BUILD)/%/place.def FORCE
+	$(call write_stamp,$@,$< flow/picture.tcl,$(CELL_LEFS))
+
+$(BUILD)/%/place.png: $(BUILD)/%/stamps/picture.sha
+	PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS)' PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl \
+	  > $(call logs,$*)/picture.log 2>&1 || { tail -20 $(call logs,$*)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Abstract of a placed level: LEF and one Liberty view per corner
+# ---------------------------------------------------------------------------
+# Each corner is written in a session of its own, from constraints without
+# driving cells, which would otherwise be counted into every arc.
+abstract-%: $(BUILD)/%/abstract/done ;
+
+$(BUILD)/%/stamps/abstract.sha: $(BUILD)/%/place.def FORCE
+	$(call write_stamp,$@,$< flow/write_abstract.tcl $(call sdc_files,$*),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(BUILD)/%/abstract/done: $(BUILD)/%/stamps/abstract.sha
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)sdc
+	for file in $(call sdc_files,$*); do \
+	  sed '/^[[:space:]]*set_driving_cell/d' $$file > $(dir $@)sdc/$$(basename $$file); \
+	done
+	$(call write_view,$*,SS,$(LIBS_SS))
+	$(call write_view,$*,TT,$(LIBS_TT))
+	$(call write_view,$*,FF,$(LIBS_FF))
+	touch $@
+
+# $(call write_view,LEVEL,CORNER,LIBS)
+write_view = ABSTRACT_ODB=$(call results,$(1))/3_place.odb \
+  ABSTRACT_SDC=$(BUILD)/$(1)/abstract/sdc/$(notdir $($(1)_SDC)) \
+  ABSTRACT_LIBS='$(3) $($(1)_LIBS_$(2))' ABSTRACT_CORNER=$(2) ABSTRACT_NAME=$($(1)_TOP) \
+  ABSTRACT_DIR=$(BUILD)/$(1)/abstract ABSTRACT_WIRE_RC=$(WIRE_RC) \
+  $(PNR_RUN) flow/write_abstract.tcl > $(call logs,$(1))/abstract_$(2).log 2>&1 \
+  || { tail -20 $(call logs,$(1))/abstract_$(2).log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# CI: the partition through placement
+# ---------------------------------------------------------------------------
+ci-flow: equiv-hdmi_port check-hdmi_port test-check-floorplan-hdmi_port
+
+.PHONY: ci-flow FORCE
+FORCE:

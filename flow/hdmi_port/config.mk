@@ -1,0 +1,50 @@
+# ===========================================================================
+# config.mk
+# Flow settings of the port partition
+# ===========================================================================
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = hdmi_port
+export DESIGN_NICKNAME = hdmi_port
+
+# ---------------------------------------------------------------------------
+# Netlist and libraries
+# ---------------------------------------------------------------------------
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE      = $(FLOW_DIR)/../constraints/hdmi_port_func.sdc
+export CORNER        = WC
+export ASAP7_USE_VT  = LVT SLVT
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Outline from the first synthesis at 58%, taller than wide so that the
+# stream runs north: 826 sites by 318 rows inside a 1.08 um margin.
+export DIE_AREA  = 0 0 46.764 88.02
+export CORE_AREA = 1.08 1.08 45.684 86.94
+
+export FOOTPRINT_TCL      = $(FLOW_DIR)/hdmi_port/pins.tcl
+export PDN_TCL            = $(FLOW_DIR)/hdmi_port/pdn.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+export POST_FLOORPLAN_TCL             = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_FLOP_CELL   = SDFHx1_ASAP7_75t_L
+export SCAN_SWAP_CELLS  = DFFHQNx*
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT     = scan_in
+export SCAN_OUT_PORT    = scan_out
+export SCAN_CHAINS      = rx_clk:0,1 core_clk:2 ring_clk:3
+export SCAN_SYNC_FIRST  = *.meta*
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY = 0.68

@@ -1,0 +1,13 @@
+# ===========================================================================
+# picture.tcl
+# PNG of a placed layout from its DEF
+# ===========================================================================
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# About 1,000 pixels over the height of the die
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+save_image -resolution [expr {$height / 1000.0}] $::env(PICTURE_PNG)
