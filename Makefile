@@ -285,5 +285,23 @@ write_view = ABSTRACT_ODB=$(call results,$(1))/3_place.odb \
 # ---------------------------------------------------------------------------
 ci-flow: equiv-hdmi_port check-hdmi_port test-check-floorplan-hdmi_port
 
-.PHONY: ci-flow FORCE
+# ---------------------------------------------------------------------------
+# CI: sources and benches, the partition's flow, early sign-off of each level
+# ---------------------------------------------------------------------------
+SIGNOFF      ?= signoff
+CI_FUNCTION  ?= lock,design,bench
+
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/hdmi_port.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_hdmi_port
+	$(SIGNOFF) run signoff/secunda_mst.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_secunda_mst
+
+ci-early: place-hdmi_port synth-secunda_mst
+	$(SIGNOFF) run signoff/hdmi_port.toml --early $(BUILD)/hdmi_port/place.def \
+	  --out $(BUILD)/signoff/early_hdmi_port
+	$(SIGNOFF) run signoff/secunda_mst.toml --early $(BUILD)/secunda_mst/synth/netlist.v \
+	  --out $(BUILD)/signoff/early_secunda_mst
+
+.PHONY: ci ci-function ci-early ci-flow FORCE
 FORCE:
