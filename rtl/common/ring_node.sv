@@ -79,14 +79,12 @@ module ring_node (
   logic [3:0]  result_code;
   logic [31:0] result_data;
   logic        ack_sync;
-  logic        timed_out;
+  logic        bridge_open;
+  logic        bridge_draining;
   logic [7:0]  wait_count;
-  logic        bridge_busy;
   logic        read_open;
 
-  // The bridge stays busy until the far side has dropped its acknowledge.
-  assign bridge_busy = br_req | ack_sync;
-  assign read_open   = br_req & ~br_write & ~timed_out;
+  assign read_open = bridge_open & ~br_write;
 
   // ---------------------------------------------------------------------------
   // Answer at symbol 0
@@ -102,9 +100,19 @@ module ring_node (
     answer           = ring_in[3:0];
     command_accepted = 1'b0;
     if (addressed) begin
+      // The address arrives only after symbol 0 has left, so an open bridge
+      // refuses local accesses as well as remote ones.
       case (ring_in[3:0])
-        CODE_WRITE, CODE_READ: begin
-          if (bridge_busy || result_valid) begin
+        CODE_WRITE: begin
+          if (bridge_open) begin
+            answer = CODE_BUSY;
+          end else begin
+            answer           = CODE_ACK;
+            command_accepted = 1'b1;
+          end
+        end
+        CODE_READ: begin
+          if (bridge_open || result_valid) begin
             answer = CODE_BUSY;
           end else begin
             answer           = CODE_ACK;
@@ -133,19 +141,23 @@ module ring_node (
   // ---------------------------------------------------------------------------
 
   logic [3:0]  frame_command;
+  logic        frame_draining;
   logic        frame_data_answer;
   logic [7:0]  answer_byte;
   logic [7:0]  frame_address;
   logic [23:0] frame_data;
   logic        execute;
   logic        execute_local;
+  logic        execute_remote;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_command     <= 4'd0;
+      frame_draining    <= 1'b0;
       frame_data_answer <= 1'b0;
     end else if (ring_in[8]) begin
       frame_command     <= command_accepted ? ring_in[3:0] : 4'd0;
+      frame_draining    <= bridge_draining;
       frame_data_answer <= addressed & (answer == CODE_DATA) & (ring_in[3:0] == CODE_COLLECT);
     end
   end
@@ -167,8 +179,10 @@ module ring_node (
 
   // A frame is carried out as its last symbol arrives, so a frame cut by a
   // new symbol 0 never acts.
-  assign execute       = frame_last & ~rst;
-  assign execute_local = frame_address[7:6] == 2'b00;
+  assign execute        = frame_last & ~rst;
+  assign execute_local  = frame_address[7:6] == 2'b00;
+  assign execute_remote = execute & ~execute_local
+                        & (frame_command == CODE_WRITE || frame_command == CODE_READ);
 
   // ---------------------------------------------------------------------------
   // Local access
@@ -209,8 +223,11 @@ module ring_node (
   // ---------------------------------------------------------------------------
 
   logic bridge_start;
+  logic bridge_drop;
   logic bridge_done;
+  logic request_raise;
   logic wait_over;
+  logic drain_over;
 
   sync_2ff u_sync_ack (
     .clk (clk),
@@ -218,28 +235,45 @@ module ring_node (
     .q   (ack_sync)
   );
 
-  assign bridge_start = execute & ~execute_local
-                      & (frame_command == CODE_WRITE || frame_command == CODE_READ);
-  assign bridge_done  = br_req & ack_sync;
-  assign wait_over    = br_req & ~ack_sync & ~timed_out & (wait_count == 8'd255);
+  // A remote access that met a draining bridge at symbol 0 is dropped, even
+  // if the drain has ended by the time the frame is carried out.
+  assign bridge_start = execute_remote & ~frame_draining;
+  assign bridge_drop  = execute_remote & frame_draining;
+  assign bridge_done  = bridge_open & br_req & ack_sync;
+  assign wait_over    = bridge_open & ~bridge_done & (wait_count == 8'd255);
+  assign drain_over   = bridge_draining & ~br_req & ~ack_sync;
 
+  // The request waits for the acknowledge of the previous access to fall.
+  assign request_raise = bridge_open & ~br_req & ~ack_sync & ~wait_over;
+
+  // A timed-out request stays up until acknowledged, so the far side never
+  // sees it withdrawn in the middle of its access.
   always_ff @(posedge clk) begin
     if (rst) begin
-      br_req     <= 1'b0;
-      timed_out  <= 1'b0;
-      wait_count <= 8'd0;
+      br_req          <= 1'b0;
+      bridge_open     <= 1'b0;
+      bridge_draining <= 1'b0;
+      wait_count      <= 8'd0;
     end else if (bridge_start) begin
-      br_req     <= 1'b1;
-      timed_out  <= 1'b0;
-      wait_count <= 8'd0;
+      bridge_open <= 1'b1;
+      wait_count  <= 8'd0;
     end else begin
-      if (bridge_done) begin
+      if (br_req && ack_sync) begin
         br_req <= 1'b0;
       end
-      if (wait_over) begin
-        timed_out <= 1'b1;
+      if (request_raise) begin
+        br_req <= 1'b1;
       end
-      if (br_req && !timed_out) begin
+      if (bridge_done || wait_over) begin
+        bridge_open <= 1'b0;
+      end
+      if (wait_over) begin
+        bridge_draining <= 1'b1;
+      end
+      if (drain_over) begin
+        bridge_draining <= 1'b0;
+      end
+      if (bridge_open) begin
         wait_count <= wait_count + 8'd1;
       end
     end
@@ -253,7 +287,7 @@ module ring_node (
     end
   end
 
-  assign wr_timeout = wait_over & br_write;
+  assign wr_timeout = (wait_over & br_write) | (bridge_drop & (frame_command == CODE_WRITE));
 
   // ---------------------------------------------------------------------------
   // Read result
@@ -268,7 +302,10 @@ module ring_node (
     end else if (loc_rd) begin
       result_valid <= 1'b1;
       result_code  <= loc_err ? CODE_ERROR : CODE_DATA;
-    end else if (bridge_done && !br_write && !timed_out) begin
+    end else if (bridge_drop && frame_command == CODE_READ) begin
+      result_valid <= 1'b1;
+      result_code  <= CODE_ERROR;
+    end else if (bridge_done && !br_write) begin
       result_valid <= 1'b1;
       result_code  <= br_err ? CODE_ERROR : CODE_DATA;
     end else if (wait_over && !br_write) begin
@@ -280,7 +317,7 @@ module ring_node (
   always_ff @(posedge clk) begin
     if (loc_rd) begin
       result_data <= loc_rdata;
-    end else if (bridge_done && !br_write && !timed_out) begin
+    end else if (bridge_done && !br_write) begin
       result_data <= br_rdata;
     end
   end
