@@ -1,0 +1,181 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings against the plan and their coverage
+.. ===========================================================================
+
+==========================
+Secunda-MST design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below comes with the
+failing case that showed it. The plan was then fixed, and each finding is
+covered by the test or run named in the last column. Runs are named as
+``LEVEL:test=NAME`` for a testbench run, and sign-off checks by their group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Draining at the line average, a 3840-pixel line at 5,280 or 5,500 total
+       builds up 3,142 or 3,477 symbols against a 1,792-symbol buffer.
+     - high
+     - High-water mark above which every allocated slot carries data, and an
+       allocation rule derived from the buffer size (plan section 4.5).
+     - ``secunda_mst:test=long_lines``: full-length lines at both totals, no
+       word dropped.
+   * - R2
+     - A fixed MTP window collapses the measured rate across vertical blanking,
+       and a rate counted on the write bus reads back the buffer's own flow
+       control.
+     - high
+     - Rate report per active line from the rx side, windows of 64 active
+       lines, windows across blanking discarded, rate held (plan section 4.6).
+     - ``secunda_mst:test=frame_4k60``: rate register held across frame
+       boundaries, no overflow.
+   * - R3
+     - Closing a port's gate freezes it with a word on the bus, which its
+       controller writes again every cycle.
+     - high
+     - Region reset with the gate open for four cycles before closing, the
+       controller reset from its own port, receivers qualified by the ungated
+       enables.
+     - ``secunda_mst:test=port_restart``: one port disabled and re-enabled mid
+       line while its partner streams, and the packer gate closed with reads
+       in flight.
+   * - R4
+     - Configuration written while the packer region is closed is lost, or
+       hangs the ring.
+     - high
+     - Every writable register lives in the ungated core register block; reads
+       of a closed region answer ERROR.
+     - ``secunda_mst:test=config_closed``: tables and trigger written with the
+       link disabled, then enabled.
+   * - R5
+     - A one-sided reset clears a Gray pointer in one multi-bit step and the
+       other side reads stale entries or a false overflow.
+     - medium
+     - Four-phase reset handshake on both FIFOs (interface specification
+       section 7.4).
+     - ``hdmi_port:test=resets`` and ``secunda_mst:test=resets``: each
+       domain's reset alone in mid-traffic, with an access in the first cycle
+       after it.
+   * - R6
+     - A ring read of an rx register cannot finish inside a passing frame at
+       the slowest rx_clk.
+     - medium
+     - Split reads with COLLECT, posted writes, BUSY, and a 256-cycle time-out.
+     - ``hdmi_port:test=ring_slow``: reads at 80 ns rx_clk and with rx_clk
+       stopped.
+   * - R7
+     - The two-slot gearbox delays an even slot past six cycles when the
+       counter stops after it.
+     - medium
+     - Half-entry writes in the slot's own cycle, counter advanced in pairs.
+     - Assertion in the packer RTL, active in every ``secunda_mst`` run.
+   * - R8
+     - Cycles per MTP counted while the FIFO is not full give 84, not 64.
+     - medium
+     - The figure counts only cycles in which the slot counter advanced.
+     - ``secunda_mst:test=workload``: ``FIGURE mtp_cycles`` and the
+       ``bench_mtp_cycles`` goal.
+   * - R9
+     - Eight SRAMs in one block drop 3.4 to 7% against a top share of 2%.
+     - high
+     - Limit shared as 0.5% in the partition and 2.5% at the top, SRAM rows
+       apart, M5 to M7 straps over the SRAMs, bump-sized sources.
+     - ``ir`` in each level's sign-off run, with the drop map. Not run yet.
+   * - R10
+     - A 12 um bus strip holds less than half of the write-bus wires.
+     - medium
+     - A 35 um M6 bus band over the north of the partition row.
+     - Top global route with no overflow and its congestion map. Not run yet.
+   * - R11
+     - A 12 um SRAM channel holding the controllers is over-full.
+     - medium
+     - Controllers in the logic band between the SRAM rows, 14 um channels.
+     - Top placement density map and hold at FF in the top's sign-off.
+   * - R12
+     - At the platform's clock-wire estimate the far port leaves arrive about
+       620 ps late against 595 ps.
+     - medium
+     - Trunk on M6 and M7 with a double-width, double-spacing rule and the
+       clock-wire RC set to those layers.
+     - Latency per tap in the core clock trunk plan, and the measured
+       insertion and enable-slack table. Not measured yet.
+   * - R13
+     - 44,000 partition cells need 87% of a 5,200 um2 partition.
+     - low
+     - None: the ceiling is the size check's bar, and the outline is derived
+       from the first synthesis.
+     - Cell count at the first synthesis and the outline in the plan.
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each held for the plan as
+written, and the specification was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The allocation rule gives 1080p60 6.4 slots, below its line average of
+       7.7, so its buffer overflows in the third line.
+     - high
+     - Allocation is the larger of the burst rule and the line average,
+       rounded up (plan section 4.5, with the recomputed table).
+     - The table's generator, and the allocation used by the top's runs.
+   * - S2
+     - With the mark at 1,024 symbols two 4K50 streams peak near 1,950
+       symbols and lose the end of each line.
+     - high
+     - High-water mark lowered to 128 symbols, peak at most 1,728.
+     - ``secunda_mst:test=dual_4k50``: two full-length 4K50 streams, no word
+       dropped.
+   * - S3
+     - A restarted port finds one to three old symbols in the packer and its
+       stream is rotated across the lanes.
+     - high
+     - The packer clears the stream's queue, funnel, open reads and fraction
+       while the port is not running.
+     - ``secunda_mst:test=port_restart`` with one, two and three symbols left
+       over.
+   * - S4
+     - Gates are closed during core reset, so the output FIFO's flops behind
+       them are never reset and send random words.
+     - high
+     - All gates open with region resets asserted during core reset and four
+       cycles after.
+     - Four-state simulation of the project's own (no unknown control output
+       after reset), and the idle link check in every ``secunda_mst`` run.
+   * - S5
+     - When rx_clk stops the port stays reported as locked and a reset pulse
+       is lost.
+     - medium
+     - Heartbeat watched from ring_clk, ``status_locked`` masked and an
+       interrupt raised; reset synchronizer with asynchronous clear.
+     - ``hdmi_port:test=ring_slow``: rx_clk stopped, reset pulse while
+       stopped.
+   * - S6
+     - After a crossing-FIFO overflow the formatter sends BE twice with no BS,
+       and can lose the VB-ID of vertical blanking.
+     - medium
+     - First entry after a loss is marked and the formatter closes the cut line
+       with BS, VB-ID and padding.
+     - ``hdmi_port:test=overflow``: framing checked after withheld credits.

@@ -1,0 +1,340 @@
+.. ===========================================================================
+.. plan.rst
+.. Secunda-MST design specification and floorplan
+.. ===========================================================================
+
+===================================
+Secunda-MST design specification
+===================================
+
+1 Design
+========
+
+Secunda-MST merges up to eight HDMI 2.0 sources onto one four-lane HBR3
+DisplayPort MST link. Each source arrives as two TMDS characters per channel
+per cycle of its recovered clock (up to 300 MHz). The block aligns, decodes and
+descrambles the characters, extracts timing and data-island packets, carries
+the pixels into the 1.0625 GHz core clock, packs them into main-stream symbols
+and buffers each stream in its own SRAM rate buffer. A packer then fills the
+64-slot MTPs of the link, one slot a core cycle, with each stream's allocated
+slots, stuffing and the MTP header, and hands them to the DP transmit PHY on
+its 405 MHz word clock.
+
+The block is built in ASAP7 as two levels. The port partition ``hdmi_port`` is
+hardened once and placed eight times (``u_port0`` to ``u_port7``, west to east)
+along the south leg of an L-shaped outline. The top ``secunda_mst`` holds the
+eight rate buffers, the payload calculator, the slot allocator, the MTP
+packer, the output FIFO, the register ring's first node, and the core clock
+trunk with its 13 regional clock gates. What is seen at the ports and
+registers is specified in the Secunda-MST interface specification. This
+document gives the structure, the sizes and margins, the floorplan and the
+clocking.
+
+2 Units
+=======
+
+2.1 Port partition
+------------------
+
+The partition carries one stream from the PHY pins to the rate-buffer write
+bus. Its units are listed in data-flow order.
+
+===========================  ===========  ==================================================
+Unit                         Clock        Function
+===========================  ===========  ==================================================
+Input register               rx_clk       60 bits, three channels of two characters
+Character aligner (x3)       rx_clk       all ten bit offsets searched for control tokens
+Channel deskew (x3)          rx_clk       aligned at the end of each control period
+Decoders                     rx_clk       TMDS video, TERC4 and control, two per channel
+Descrambler                  rx_clk       one LFSR per channel, reseeded after control
+Period and timing            rx_clk       preambles, guard bands, sync, DE, line and
+                                          frame measurement
+Rate report                  rx_clk       line-start toggle with the previous line's
+                                          symbol count
+Packet extraction            rx_clk       BCH(32,24) and BCH(64,56) check and single-bit
+                                          correction, packet store
+Crossing FIFO                rx to core   ``CDC_FIFO_DEPTH`` x 54 bits, Gray pointers
+Formatter                    core_clk     pixels and markers to seven-symbol words
+Write port                   core_clk     registered ``rb_wr_*``, four credits
+Ring node and bridge         ring_clk     port registers, clock monitor, split reads into
+                                          rx_clk with a time-out
+===========================  ===========  ==================================================
+
+2.2 Top
+-------
+
+The top carries the eight streams from the write buses to the PHY.
+
+===========================  ===============  ==============================================
+Unit                         Clock            Function
+===========================  ===============  ==============================================
+Rate-buffer controller (x8)  core, pair gate  four-entry write queue, credit return,
+                                              read-priority arbitration, level, overflow
+Rate buffer (x8)             core, pair gate  ``rb_ram`` around one ``fakeram_256x64``
+Payload calculator           core, packer     MTPs over 64 active lines, sequential divider
+Slot allocator               core, packer     active table, ACT sequence, table copy
+MTP packer                   core, packer     slot counter, header, fractional fill,
+                                              prefetch queues, funnel, lane mux
+Output FIFO                  core to link     16 x 72 bits, half-entry writes
+Link side                    link_clk         pops on ``dp_ready``, idle word on underflow
+Gate control (x13)           core, ungated    region state machines, enable flops at taps
+Core register block          core, ungated    every register that software writes
+Register bridge              ring to core     split-read request and acknowledge
+Ring node                    ring_clk         first node of the ring, top registers
+===========================  ===============  ==============================================
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed with their specification limits. Periods are the longest
+allowed and uncertainties the least.
+
+==========  ==================  ===========  ======================  =====================
+Clock       Source              Period (ns)  Setup / hold unc. (ps)  Insertion / skew (ps)
+==========  ==================  ===========  ======================  =====================
+core_clk    west edge, elbow    0.941        28.3 / 10               595 / 100
+rx_clk0..7  south edge          3.333        100 / 10                350 / 80
+link_clk    notch west edge     2.469        74.1 / 10               350 / 80
+ring_clk    west edge           10.0         300 / 10                not given
+all, shift  own pin             10.0         300 / 10                not given
+==========  ==================  ===========  ======================  =====================
+
+The modes are ``func`` and ``shift``. In ``shift`` every chain shifts at
+100 MHz with ``scan_en`` and ``test_mode`` at 1, and every regional gate is
+held open through its test enable. All clocks are asynchronous to each other.
+
+3.2 Resets
+----------
+
+Each domain has its own reset port and a two-flop reset synchronizer whose
+flops are cleared asynchronously. The rest of the logic is reset
+synchronously, because ASAP7 has no scan flop with an asynchronous reset. The
+asynchronous clear keeps a reset pulse that arrives while the domain's clock
+is stopped (an unplugged source), and the domain leaves reset two edges after
+its clock returns. The synchronizer flops are not scan flops.
+
+3.3 Crossings
+-------------
+
+The crossings are listed below. Every other signal between domains is a
+design error.
+
+===========  ===========  ==========================================================
+From         To           Scheme
+===========  ===========  ==========================================================
+rx_clk       core_clk     crossing FIFO, Gray pointers, reset handshake
+rx_clk       core_clk     ``rate_mark`` toggle through a synchronizer at the top,
+                          ``rate_first`` and ``rate_symbols`` qualified by it
+rx_clk       ring_clk     port bridge acknowledge and held read data; lock state and
+                          heartbeat toggle through synchronizers in the port node
+ring_clk     rx, core     bridge requests, address and data held while up
+ring_clk     core_clk     ``status_irq`` and ``status_locked`` through synchronizers
+                          at the top
+core_clk     link_clk     output FIFO, Gray pointers, reset handshake
+link_clk     core_clk     underflow toggle through a synchronizer
+reset ports  own domain   reset synchronizers
+===========  ===========  ==========================================================
+
+``status_locked`` is driven from the port's ring_clk domain rather than rx_clk,
+so that it can fall when rx_clk stops (section 4.8).
+
+4 Datapath sizes and margins
+============================
+
+4.1 Write path
+--------------
+
+The formatter sends one word per credit. A word leaves the partition's output
+flop, crosses the bus strip on M6 with repeaters in one core cycle and is
+registered into the controller's write queue. The queue writes it to the SRAM
+in the next cycle that no read takes, and the controller's credit flop returns
+one credit. The round trip is four cycles (send, queue, SRAM write and credit
+flop, credit count), so four credits sustain one word a cycle, four times the
+0.24 words per cycle that 600 Mpixel/s needs. A pipeline stage can be added in
+the strip for the far ports without any other change, at the cost of one
+cycle of round trip.
+
+4.2 Read path and SRAM port
+---------------------------
+
+A data slot takes four symbols, so a stream that owns every slot takes 4/7 of
+a word a cycle. Reads always win the SRAM port and use at most 57% of it,
+which leaves writes at least 43%, above the 0.24 words per cycle of the
+fastest stream. A read request in cycle t returns data in cycle t+3
+(request flop, SRAM access, data flop). The prefetch queue of each stream in
+the packer holds enough words to cover this latency at the full read rate, so
+a data slot never waits for the SRAM while the buffer has words.
+
+4.3 Packer pipeline
+-------------------
+
+The packer makes one slot a core cycle. A slot is counted, its table entry
+looked up, its fill decided, its stream selected, its four symbols taken from
+the funnel, muxed onto the lanes with their control flags, and written into the
+output FIFO as half an entry, at most six cycles after its count. The slot
+counter advances a slot pair at a time and only when the FIFO, less the pairs
+already in the pipeline, has a free entry, so the pipeline never stalls and
+the FIFO never overflows. An assertion in the packer checks the six-cycle
+bound under stalls.
+
+4.4 Throughput
+--------------
+
+One MTP takes 64 slot cycles, so the packer can offer 1,062.5 Mslots/s. The
+link drains two slots a link_clk cycle, 810 Mslots/s, so the packer waits
+about 24% of the time. The throughput figure counts core cycles per MTP only
+in cycles in which the slot counter advanced, and its goal is 64.
+
+4.5 Rate buffer, high-water mark and allocation
+-----------------------------------------------
+
+A rate buffer holds 256 words, 1,792 symbols. During an active line a stream
+arrives at 3 f_pix symbols per second and leaves at its allocation R while
+the buffer is above the high-water mark of 128 symbols, so over an active line
+of H_act / f_pix seconds the buffer grows by (3 f_pix - R) H_act / f_pix
+symbols. Keeping this below 1,600 symbols puts the peak at 1,728, within the
+buffer, and needs
+
+    R >= 3 f_pix (1 - 1600 / (3 H_act))
+
+The allocation must also cover the line average, or the buffer grows every
+line. A line carries 3 H_act + 3 symbols padded to whole words, so
+
+    R >= f_pix x 7 ceil((3 H_act + 3) / 7) / H_total
+
+Software allocates the larger of the two, rounded up to whole slots of
+50.625 Msymbols/s (3,240 Msymbols/s over 64 slots). The table below gives the
+result for the CTA formats.
+
+.. include:: alloc_table.rst
+
+Two 4K50 or 4K60 streams fit in 62 of the 63 slots. Eight 1080p60 streams do
+not fit, since each needs 8 slots by its line average.
+
+Below the high-water mark the stream is drained at its measured rate, the
+line average from section 4.6, and a data slot whose stream holds fewer than
+four symbols is sent as stuff. The buffer therefore empties in blanking and
+refills to the mark in the next line.
+
+4.6 Payload calculator
+----------------------
+
+The calculator counts MTPs over 64 consecutive active lines, with the
+symbols of those lines from the partition's rate report, and divides with a
+sequential divider into slots per MTP in 6.12 fixed point. A window that spans
+vertical blanking is discarded, and the last rate is held through blanking.
+Counting on the write bus instead would read the buffer's own flow control
+back as the rate, and a window of fixed length would collapse across vertical
+blanking, so both are avoided.
+
+4.7 Crossing FIFO depth
+-----------------------
+
+``CDC_FIFO_DEPTH`` is even, from 8 to 24, and the pointers use a cyclic Gray
+code of twice the depth, so every depth in the range is legal. The depth sets
+how long the formatter can lack credits before the rx side overflows (16
+entries are 53 ns at 300 MHz). It does not set link throughput. On overflow
+the rx side drops entries until the next line start, counts the event and
+marks the first entry kept, and the formatter closes the cut line with BS,
+VB-ID and padding so that the stream stays framed.
+
+4.8 Loss of the recovered clock
+-------------------------------
+
+When an HDMI source is unplugged its PHY stops rx_clk, and nothing clocked by
+rx_clk can report it. The port node therefore watches a heartbeat that the rx
+side toggles every eight rx_clk cycles. After 256 ring_clk cycles without a
+change, ``status_locked`` falls and the node raises its clock-stopped
+interrupt. A reset pulse on ``rx_rst_n`` in that time is held by the reset
+synchronizer's asynchronous clear and takes effect when the clock returns.
+
+5 Regional gating and reset sequencing
+======================================
+
+Thirteen clock gates sit at trunk taps: one for each partition's core side,
+four for rate-buffer pairs and one for the packer region. Each gate's enable
+flop is on an ungated leaf beside its gate and drives the gate's enable pin
+directly.
+
+To close a region, gate control asserts the region reset with the gate still
+open, waits four cycles until the region's registered outputs are idle, and
+then closes the gate. Opening reverses the order. During core reset and for
+four cycles after it every gate is open and every region reset asserted, so
+that every flop behind a gate is cleared at power-up, including the output
+FIFO's pointer and reset flag. A rate-buffer controller is reset from its own
+port's region, not from its pair's, and the packer clears a stream's queue,
+funnel, open reads and fill fraction while that port is not running, so a
+restarted stream starts on lane 0. The ungated core flops are the enable
+flops, the synchronizers, the core register block and the status outputs.
+
+The trunk and the gate sites are planned in the Secunda-MST core clock trunk
+plan.
+
+6 Floorplan
+===========
+
+6.1 Partition
+-------------
+
+A partition of 22,000 cells with about 5,000 scan flops (0.36 um2 each with
+SDFHx1) and 17,000 other cells (0.07 um2 on average) needs about 3,000 um2 of
+cells, or 5,200 um2 at the starting utilization of 58%. It is planned as
+52 x 100 um, taller than wide, so that the stream flows north from the HDMI
+pins on the south edge to the write port on the north edge. Partitions route
+M1 to M5, with their supply pins on M5.
+
+6.2 Top
+-------
+
+The outline is an L around the DP transmit PHY, which takes the northeast
+notch. The regions are listed from south to north.
+
+==================  ==========================================  =====================================
+Region              Size (um)                                   Contents
+==================  ==========================================  =====================================
+South port strip    full width x 4                              input buffers for the HDMI pins
+Partition row       8 x 52 wide, 100 high, 10 um channels       ``u_port0`` to ``u_port7``, all R0
+Bus strip           full width x 12                             write-bus repeaters, trunk spine,
+                                                                port taps and gates, ring return
+Bus band            35 over the north of the partition row      write buses on M6, no top supply vias
+West leg            about 100 wide, about 2.5 x the south leg   rate buffers, packer, output FIFO,
+                                                                link side, ring node
+Notch               rest of the bounding box                    DP transmit PHY, blocked
+==================  ==========================================  =====================================
+
+The eight SRAMs sit at the foot of the west leg, where the buses arrive, in two
+rows of four with a 40 um logic band between the rows. The columns are
+mirrored in pairs, so two SRAMs face each other with their pins across a 14 um
+channel that holds their arbitration, hold buffers and pair gate. The
+controllers and write queues sit in the logic band. The packer and output
+FIFO sit above the SRAMs, and the link side at the leg's east edge under the
+DP pins.
+
+The top routes to M7, with the buses on M6 along the strip and over the bus
+band and on M7 up the leg, and its grid on M8 and M9. The top's supply
+connections to a partition are made south of the bus band, and M5 to M7 straps
+cross the SRAMs' M4 supply stripes.
+
+6.3 Power
+---------
+
+The grid is fed from bumps at a 50 um pitch, given to sign-off as pad-sized
+sources. Because the drops of the two levels add, the IR-drop limit of 3% is
+shared as 0.5% in the partition and 2.5% at the top, with 4 mW for each
+SRAM. Eight SRAMs in one block would draw 4.2 W/mm2, which the logic band
+between the rows spreads.
+
+7 Test
+======
+
+Scan uses SDFHx1, swapped in after the floorplan and stitched by location
+after a first global placement, one chain per clock domain per region. A
+partition has four chains (two rx, one core, one ring) and the top six of its
+own (four core, one link, one ring), 38 at the top's ports. Reset
+synchronizer flops are not scan flops. The partition and the top each have a
+self-checking testbench written from the interface specification and its
+reference model, with short synthetic video formats so that all runs of a
+bench stay under 40 seconds, and full-length lines where a case needs them.
