@@ -603,7 +603,8 @@ Addr     Name          Acc   Reset        Bits
 0x01     SCRATCH       RW    0            32 bits
 0x02     STATUS        RO    0            [0] rx locked, [1] rx_clk running,
                                           [2] ``status_locked``
-0x03     IRQ_STATUS    W1C   0            [0] lock lost, [1] lock gained,
+0x03     IRQ_STATUS    W1C   0            [0] ``status_locked`` fell,
+                                          [1] ``status_locked`` rose,
                                           [2] rx_clk stopped, [3] rx_clk returned,
                                           [4] posted write timed out
 0x04     IRQ_ENABLE    RW    0            enables for IRQ_STATUS
@@ -612,7 +613,8 @@ Addr     Name          Acc   Reset        Bits
 ``status_irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE. rx_clk counts as
 stopped when no rx_clk edge has been seen for 256 ring_clk cycles, and
 ``status_locked`` is then 0. After rx reset ``status_locked`` is 0 until the
-port locks again.
+port locks again. After ring reset rx_clk counts as running, so bits 2 and 3
+are set only by a later stop or return.
 
 9.4 Port rx registers, rx_clk, through the port node
 ----------------------------------------------------
