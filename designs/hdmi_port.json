@@ -2,8 +2,6 @@
   "top": "hdmi_port",
   "files": [
     "rtl/common/cdc_fifo.sv",
-    "rtl/common/clk_gate.sv",
-    "rtl/common/region_gate.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/ring_bridge_dst.sv",
     "rtl/common/ring_node.sv",
@@ -69,8 +67,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lock",
+      "+test=islands",
+      "+test=scramble",
+      "+test=overflow",
+      "+test=reset_rx",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=ring_slow",
+      "+test=clock_stop",
+      "+test=ring_protocol"
     ]
   },
   "spec": "doc/interface.rst",
