@@ -37,6 +37,7 @@ module port_ring_regs (
   logic       rx_running;
   logic       locked_q;
   logic       running_next;
+  logic       locked_next;
 
   sync_2ff #(.WIDTH(2)) u_sync_rx (
     .clk (clk),
@@ -47,12 +48,15 @@ module port_ring_regs (
   // The heartbeat toggles every 8 rx_clk cycles, well inside 256 ring_clk
   // cycles at the slowest rx_clk.
   assign running_next = (heartbeat_sync != heartbeat_last) | (rx_running & (quiet_count != 8'd255));
+  assign locked_next  = locked_sync & running_next;
 
+  // Ring reset leaves rx_clk marked running, so a clock that is already
+  // stopped is reported as a stop 256 cycles later and nothing fires at start-up.
   always_ff @(posedge clk) begin
     if (rst) begin
       heartbeat_last <= 1'b0;
       quiet_count    <= 8'd0;
-      rx_running     <= 1'b0;
+      rx_running     <= 1'b1;
       locked_q       <= 1'b0;
       status_locked  <= 1'b0;
     end else begin
@@ -64,7 +68,7 @@ module port_ring_regs (
       end
       rx_running    <= running_next;
       locked_q      <= locked_sync;
-      status_locked <= locked_sync & running_next;
+      status_locked <= locked_next;
     end
   end
 
@@ -78,11 +82,12 @@ module port_ring_regs (
   logic [4:0]  irq_events;
   logic [4:0]  irq_clear;
 
+  // Events, bit 4 down to bit 0
   assign irq_events = {wr_timeout,
-                       rx_running & ~running_next,
                        ~rx_running & running_next,
-                       ~locked_q & locked_sync,
-                       locked_q & ~locked_sync};
+                       rx_running & ~running_next,
+                       ~status_locked & locked_next,
+                       status_locked & ~locked_next};
 
   assign irq_clear = (loc_wr && loc_addr == ADDR_IRQ_STATUS) ? loc_wdata[4:0] : 5'd0;
 
