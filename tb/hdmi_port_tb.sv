@@ -630,7 +630,7 @@ module hdmi_port_tb;
       start_source(workload, 11);
       initial_reset();
       wait_locked();
-      take_irq(5'b00010, 5'b10101);
+      take_irq(5'b00010, 5'b11101);
       start_cycles = core_cycles;
       start_words  = words_written;
       wait_frames(12);
@@ -698,7 +698,7 @@ module hdmi_port_tb;
       source.slip(2, 7);
       wait_frames(2);
       expect_port(RX_STATUS, 32'hF, "after slips");
-      take_irq(5'b00000, 5'b10100);
+      take_irq(5'b00000, 5'b11100);
 
       // 4,096 cycles without a hit lose lock
       wait_position(format.first_active_line() + format.v_active, 2);
@@ -713,7 +713,7 @@ module hdmi_port_tb;
       expect_port(PORT_STATUS, 32'h2, "STATUS during the pause");
       wait_locked(2000);
       wait_frames(2);
-      take_irq(5'b00011, 5'b10100);
+      take_irq(5'b00011, 5'b11100);
       drain_stream();
       check_rx_registers();
     endtask
@@ -913,26 +913,33 @@ module hdmi_port_tb;
       drain_stream();
     endtask
 
+    // Pulse ring_rst_n for three cycles and check that the node let go of status_locked
+    task pulse_ring_reset();
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      ring_cycles(3);
+      @(negedge ring_clk);
+      if (status_locked !== 1'b0)
+        fail($sformatf("status_locked %b at the end of ring reset", status_locked));
+      ring_rst_n = 1'b1;
+    endtask
+
     // ring reset with the stream running, and a frame in the first cycle after it
     task test_reset_ring();
       VideoFormat  video = new();
       int          frame;
       logic [3:0]  answer;
       logic [31:0] data;
+      int          fall_cycles;
       start_source(video, 91);
       initial_reset();
       wait_locked();
-      take_irq(5'b00010, 5'b10101);
+      take_irq(5'b00010, 5'b11101);
       write_port(PORT_SCRATCH, 32'hC0DE_F00D);
       write_port(PORT_IRQ_ENABLE, 32'h1F);
       expect_port(PORT_SCRATCH, 32'hC0DE_F00D, "SCRATCH");
       wait_position(format.first_active_line() + 1, format.video_start() + 5);
-
-      @(negedge ring_clk);
-      ring_rst_n = 1'b0;
-      ring_cycles(3);
-      @(negedge ring_clk);
-      ring_rst_n = 1'b1;
+      pulse_ring_reset();
 
       // Symbol 0 leaves on the falling edge after the second rising edge
       while (u_ring.edges_after_reset() < 2)
@@ -945,9 +952,33 @@ module hdmi_port_tb;
       if (answer != RING_DATA || data !== 32'h0)
         fail($sformatf("SCRATCH after ring reset answered %0h %08h", answer, data));
       expect_port(PORT_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after ring reset");
-      take_irq(5'b00000, 5'b10101);
+
+      // status_locked restarts from 0, so its rise is flagged, but not the clock
+      take_irq(5'b00010, 5'b11101);
       wait_frames(1);
       check_port_node(32'h7, 32'h0, 32'h0);
+
+      // Reset with rx_clk stopped: the clock counts as running until the monitor times out again
+      stop_rx_clock(fall_cycles);
+      ring_cycles(10);
+      take_irq(5'b00101, 5'b11010);
+      pulse_ring_reset();
+      ring_cycles(20);
+      take_irq(5'b00010, 5'b11101);
+      while (status_locked === 1'b1 && u_ring.edges_after_reset() < 400)
+        @(posedge ring_clk);
+      fall_cycles = u_ring.edges_after_reset();
+      if (fall_cycles < 256 || fall_cycles > 280)
+        fail($sformatf("status_locked fell %0d ring cycles after ring reset with rx_clk stopped, expected 256 to 280",
+                       fall_cycles));
+      ring_cycles(10);
+      check_port_node(32'h1, 32'h5, 32'h0);
+      take_irq(5'b00101, 5'b11010);
+      rx_running = 1'b1;
+      wait_locked();
+      ring_cycles(10);
+      take_irq(5'b01010, 5'b10101);
+
       check_rx_registers();
       drain_stream();
     endtask
@@ -961,28 +992,33 @@ module hdmi_port_tb;
       start_source(video, 101);
       initial_reset();
       wait_locked(2000);
-      take_irq(5'b00010, 5'b10101);
+      take_irq(5'b00010, 5'b11101);
       wait_frames(1);
       collect_notready = 0;
       check_rx_registers();
       if (collect_notready == 0)
         fail("no COLLECT answered NOTREADY at the slowest rx_clk");
 
-      // Open read: COLLECT waits, a second READ or a WRITE is refused
+      // Open read: COLLECT waits, a WRITE or a second READ is refused
+      // Only an open bridge refuses a WRITE, so the WRITE goes right behind the READ. At 80 ns the request
+      // needs two rx edges (16 ring cycles) to reach the rx side.
       wait_position(3, 0);
       expect_answer(RING_READ, H_TOTAL, 32'h0, RING_ACK, "READ");
+      expect_answer(RING_WRITE, RX_CTRL, 32'h0000_1100, RING_BUSY, "WRITE while a read is open");
       expect_answer(RING_COLLECT, 8'h00, 32'h0, RING_NOTREADY, "COLLECT of an open read");
       expect_answer(RING_READ, H_ACTIVE, 32'h0, RING_BUSY, "READ while a read is open");
-      expect_answer(RING_WRITE, RX_CTRL, 32'h0000_1100, RING_BUSY, "WRITE while a read is open");
+
+      // Result waiting: READ is refused, WRITE is taken
+      // 200 ring cycles are 25 rx cycles, ample for the handshake and still short of the time-out
+      ring_cycles(200);
+      expect_answer(RING_READ, H_ACTIVE, 32'h0, RING_BUSY, "READ while a result waits");
+      expect_answer(RING_WRITE, RX_CTRL, 32'h0000_9100, RING_ACK, "WRITE while a result waits");
       u_ring.collect(4'h0, answer, data);
-      while (answer == RING_NOTREADY)
-        u_ring.collect(4'h0, answer, data);
       if (answer != RING_DATA || data !== 32'(format.h_total))
         fail($sformatf("collected H_TOTAL answered %0h %08h", answer, data));
       expect_answer(RING_COLLECT, 8'h00, 32'h0, RING_ERROR, "second COLLECT");
 
-      // A read posted after a write returns the written value
-      expect_answer(RING_WRITE, RX_CTRL, 32'h0000_9100, RING_ACK, "WRITE of RX_CTRL");
+      // A read posted after the write returns the written value
       do
         u_ring.post_read(4'h0, RX_CTRL, answer);
       while (answer == RING_BUSY);
@@ -1019,7 +1055,7 @@ module hdmi_port_tb;
       start_source(video, 111);
       initial_reset();
       wait_locked();
-      take_irq(5'b00010, 5'b10101);
+      take_irq(5'b00010, 5'b11101);
       write_port(PORT_IRQ_ENABLE, 32'h1F);
       write_rx_ctrl(8'h84, 1'b0);
       wait_frames(1);
@@ -1034,7 +1070,7 @@ module hdmi_port_tb;
       if (status_irq !== 1'b0)
         fail("status_irq high after clearing IRQ_STATUS");
 
-      // A read times out and the bridge stays busy
+      // A read times out and the bridge drains
       expect_answer(RING_READ, RX_CTRL, 32'h0, RING_ACK, "READ with rx_clk stopped");
       count = 0;
       do begin
@@ -1044,15 +1080,23 @@ module hdmi_port_tb;
       if (answer != RING_TIMEOUT)
         fail($sformatf("read with rx_clk stopped answered %0h", answer));
       expect_answer(RING_COLLECT, 8'h00, 32'h0, RING_ERROR, "COLLECT after TIMEOUT");
-      expect_answer(RING_READ, H_TOTAL, 32'h0, RING_BUSY, "READ while the bridge waits");
-      expect_answer(RING_WRITE, RX_CTRL, 32'h0, RING_BUSY, "WRITE while the bridge waits");
 
-      // Clock back: the read is finished and the bridge is free again
+      // Draining: a READ is taken and ends in ERROR, a WRITE is taken and dropped with the time-out flag
+      expect_answer(RING_READ, H_TOTAL, 32'h0, RING_ACK, "READ while the bridge drains");
+      expect_answer(RING_READ, H_ACTIVE, 32'h0, RING_BUSY, "READ while an ERROR result waits");
+      expect_answer(RING_WRITE, RX_CTRL, 32'h0, RING_ACK, "WRITE while the bridge drains");
+      expect_answer(RING_COLLECT, 8'h00, 32'h0, RING_ERROR, "COLLECT of a READ taken while draining");
+      expect_answer(RING_COLLECT, 8'h00, 32'h0, RING_ERROR, "second COLLECT while draining");
+      check_port_node(32'h1, 32'h10, 32'h1F);
+
+      // Clock back: the read is finished, the bridge is free again and RX_CTRL kept its value
+      // A READ that still met the drain would end in ERROR, so the register is read only 20 ring
+      // cycles after lock, well after the handshake has closed.
       rx_running = 1'b1;
       wait_locked();
       ring_cycles(20);
       expect_model_register(RX_CTRL);
-      take_irq(5'b01010, 5'b10101);
+      take_irq(5'b11010, 5'b00101);
 
       // Second stop: a posted write times out
       wait_frames(1);
@@ -1096,13 +1140,14 @@ module hdmi_port_tb;
       logic [31:0] patterns [5] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h8000_0001};
       logic [7:0]  unmapped [6] = '{8'h05, 8'h3F, 8'h4A, 8'h4F, 8'h58, 8'hFF};
       logic [3:0]  codes [9]    = '{4'h0, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hF};
+      logic [31:0] scratch      = 32'h3C96_0FE1;
       start_source(video, 121);
       initial_reset();
       wait_locked();
       u_ring.idle_noise = 1'b1;
 
       // Node registers
-      take_irq(5'b00010, 5'b10101);
+      take_irq(5'b00010, 5'b11101);
       check_port_node(32'h7, 32'h0, 32'h0);
       write_port(PORT_ID, 32'h1234_5678);
       expect_port(PORT_ID, PORT_ID_VALUE, "ID after a write");
@@ -1121,11 +1166,11 @@ module hdmi_port_tb;
       // Local reads complete at once, but the result still has to be collected
       expect_answer(RING_READ, PORT_ID, 32'h0, RING_ACK, "READ of ID");
       expect_answer(RING_READ, PORT_SCRATCH, 32'h0, RING_BUSY, "READ with a result waiting");
-      expect_answer(RING_WRITE, PORT_SCRATCH, 32'h0, RING_BUSY, "WRITE with a result waiting");
+      expect_answer(RING_WRITE, PORT_SCRATCH, scratch, RING_ACK, "WRITE with a result waiting");
       u_ring.collect(4'h0, answer, data);
       if (answer != RING_DATA || data !== PORT_ID_VALUE)
         fail($sformatf("COLLECT of ID answered %0h %08h", answer, data));
-      expect_port(PORT_SCRATCH, 32'h8000_0001, "SCRATCH after a refused write");
+      expect_port(PORT_SCRATCH, scratch, "SCRATCH after a write with a result waiting");
       expect_answer(RING_COLLECT, 8'h00, 32'h0, RING_ERROR, "COLLECT with nothing posted");
 
       // Unmapped addresses read ERROR, writes to them are accepted and ignored
@@ -1152,7 +1197,7 @@ module hdmi_port_tb;
         if (answer != codes[i])
           fail($sformatf("code %0h at hops 0 answered %0h", codes[i], answer));
       end
-      expect_port(PORT_SCRATCH, 32'h8000_0001, "SCRATCH after passing frames");
+      expect_port(PORT_SCRATCH, scratch, "SCRATCH after passing frames");
 
       // A frame cut by a new one is not executed
       symbols.push_back({1'b1, 4'h0, RING_WRITE});
@@ -1165,7 +1210,7 @@ module hdmi_port_tb;
       if (answer != RING_ACK)
         fail($sformatf("READ after a cut frame answered %0h", answer));
       u_ring.collect(4'h0, answer, data);
-      if (answer != RING_DATA || data !== 32'h8000_0001)
+      if (answer != RING_DATA || data !== scratch)
         fail($sformatf("SCRATCH after a cut write answered %0h %08h", answer, data));
 
       // Back-to-back frames
