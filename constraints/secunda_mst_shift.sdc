@@ -1,0 +1,33 @@
+# ===========================================================================
+# secunda_mst_shift.sdc
+# Scan shift mode constraints of the top level
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+# Every chain shifts at 100 MHz, whatever its functional clock.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name link_clk -period 10000 [get_ports link_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+foreach port {0 1 2 3 4 5 6 7} {
+  create_clock -name rx_clk$port -period 10000 [get_ports rx_clk$port]
+}
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+# Every flop takes its scan input, every regional gate is open and resets
+# follow their ports directly.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Interfaces and margins
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] secunda_mst_ports.sdc]
+source [file join [file dirname [info script]] common_margins.sdc]
+
+# The SRAMs have a typical view only, so they take twice the usual derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]

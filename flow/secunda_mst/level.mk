@@ -1,0 +1,27 @@
+# ===========================================================================
+# level.mk
+# Top level's entry in the root Makefile
+# ===========================================================================
+
+LEVELS += secunda_mst
+
+PARTITION_ABSTRACT := $(BUILD)/hdmi_port/abstract
+
+# The layout flow of the top reads the partition's views from here.
+export PARTITION_VIEWS := $(abspath $(PARTITION_ABSTRACT))
+
+secunda_mst_BLACKBOXES := hdmi_port
+secunda_mst_DEPS       := hdmi_port-views
+secunda_mst_CLOCKS     := core_clk link_clk ring_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 \
+                          rx_clk4 rx_clk5 rx_clk6 rx_clk7
+secunda_mst_LEFS       := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_ABSTRACT)/hdmi_port.lef
+secunda_mst_LIBS_SS    := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)/hdmi_port_ss.lib
+secunda_mst_LIBS_TT    := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)/hdmi_port_tt.lib
+secunda_mst_LIBS_FF    := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)/hdmi_port_ff.lib
+secunda_mst_EXTRA_INPUTS := $(PARTITION_ABSTRACT)/hdmi_port.lef $(PARTITION_ABSTRACT)/hdmi_port_ss.lib
+
+# The partition's views come from a make of their own, because the pattern
+# rules that build them are already in use for the top's own chain.
+.PHONY: hdmi_port-views
+hdmi_port-views:
+	$(MAKE) --no-print-directory abstract-hdmi_port

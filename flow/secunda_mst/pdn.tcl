@@ -1,0 +1,53 @@
+# ===========================================================================
+# pdn.tcl
+# Top power grid on M8 and M9 with straps down to the macros
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Supplies
+# ---------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Bus band
+# ---------------------------------------------------------------------------
+# The write buses run on M6 over the north of the partition row. An M6
+# keep-out there while the grid is built stops supply vias from landing in
+# it, and pdn_band.tcl takes it away again once the grid stands.
+source [file join [file dirname [info script]] geometry.tcl]
+set block [ord::get_db_block]
+odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
+  {*}[lmap value [list $core_margin $band_bottom [expr {$die_width - $core_margin}] $strip_bottom] {
+    expr {round($value * $micron)} }]
+
+# ---------------------------------------------------------------------------
+# Standard cells
+# ---------------------------------------------------------------------------
+# Rails on M1 and M2, M5 straps that also cross the SRAMs' M4 stripes, and
+# the top straps on M8 and M9, which carry the supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 1.2   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 1.2   -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ---------------------------------------------------------------------------
+# SRAMs
+# ---------------------------------------------------------------------------
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# ---------------------------------------------------------------------------
+# Partitions
+# ---------------------------------------------------------------------------
+# The partitions' M5 supply pins meet the M8 straps south of the bus band.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells hdmi_port -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078}
