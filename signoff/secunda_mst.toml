@@ -40,6 +40,54 @@ name = "shift"
 sdc  = ["constraints/secunda_mst_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port drivers and loads, scan budgets, shift-mode budgets of the func ports
+# ---------------------------------------------------------------------------
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name     = "hdmi*"
+modes    = ["shift"]
+input_ns = [1.5, 1.5]
+
+[[timing.port]]
+name     = "dp_ready"
+modes    = ["shift"]
+input_ns = [1.1, 1.1]
+
+[[timing.port]]
+name      = "dp_data*"
+modes     = ["shift"]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name     = "ring_in*"
+modes    = ["shift"]
+input_ns = [5.0, 5.0]
+
+[[timing.port]]
+name      = "ring_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = "port_status*"
+modes     = ["shift"]
+output_ns = [0.0, 0.47]
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]
