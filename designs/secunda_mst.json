@@ -165,8 +165,16 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=long_lines",
+      "+test=frame_4k60",
+      "+test=two_4k50",
+      "+test=port_restart",
+      "+test=config_closed",
+      "+test=resets",
+      "+test=leftover"
     ]
   },
   "spec": "doc/interface.rst",
