@@ -40,8 +40,11 @@ covered by the test or run named in the last column. Runs are named as
      - high
      - Rate report per active line from the rx side, windows of 64 active
        lines, windows across blanking discarded, rate held (plan section 4.6).
-     - ``secunda_mst:test=frame_4k60``: rate register held across frame
-       boundaries, no overflow.
+     - ``secunda_mst:test=frame_4k60``: a 3840/4400 port across frame
+       boundaries with one active line and a 3-line vertical blank, and a
+       second port with a 25-line blank on which the rate is checked held.
+       The full 90-line blank was left out, because it would take about 19 s
+       of the 40 s budget.
    * - R3
      - Closing a port's gate freezes it with a word on the bus, which its
        controller writes again every cycle.
@@ -66,16 +69,16 @@ covered by the test or run named in the last column. Runs are named as
      - medium
      - Four-phase reset handshake on both FIFOs (interface specification
        section 7.4).
-     - ``hdmi_port:test=resets`` and ``secunda_mst:test=resets``: each
-       domain's reset alone in mid-traffic, with an access in the first cycle
-       after it.
+     - ``hdmi_port:test=reset_rx``, ``reset_core``, ``reset_ring`` and
+       ``secunda_mst:test=resets``: each domain's reset alone in mid-traffic,
+       with an access in the first cycle after it.
    * - R6
      - A ring read of an rx register cannot finish inside a passing frame at
        the slowest rx_clk.
      - medium
      - Split reads with COLLECT, posted writes, BUSY, and a 256-cycle time-out.
-     - ``hdmi_port:test=ring_slow``: reads at 80 ns rx_clk and with rx_clk
-       stopped.
+     - ``hdmi_port:test=ring_slow`` (reads at 80 ns rx_clk) and
+       ``hdmi_port:test=clock_stop`` (rx_clk stopped, time-out, recovery).
    * - R7
      - The two-slot gearbox delays an even slot past six cycles when the
        counter stops after it.
@@ -146,16 +149,16 @@ written, and the specification was changed.
        symbols and lose the end of each line.
      - high
      - High-water mark lowered to 128 symbols, peak at most 1,728.
-     - ``secunda_mst:test=dual_4k50``: two full-length 4K50 streams, no word
-       dropped.
+     - ``secunda_mst:test=two_4k50``: two full-length 4K50 streams in 62
+       slots, no word dropped.
    * - S3
      - A restarted port finds one to three old symbols in the packer and its
        stream is rotated across the lanes.
      - high
      - The packer clears the stream's queue, funnel, open reads and fraction
        while the port is not running.
-     - ``secunda_mst:test=port_restart`` with one, two and three symbols left
-       over.
+     - ``secunda_mst:test=leftover``: restarts with one, two and three
+       symbols left over, each starting on lane 0.
    * - S4
      - Gates are closed during core reset, so the output FIFO's flops behind
        them are never reset and send random words.
@@ -170,8 +173,8 @@ written, and the specification was changed.
      - medium
      - Heartbeat watched from ring_clk, ``status_locked`` masked and an
        interrupt raised; reset synchronizer with asynchronous clear.
-     - ``hdmi_port:test=ring_slow``: rx_clk stopped, reset pulse while
-       stopped.
+     - ``hdmi_port:test=clock_stop``: rx_clk stopped, interrupts, reset pulse
+       while stopped.
    * - S6
      - After a crossing-FIFO overflow the formatter sends BE twice with no BS,
        and can lose the VB-ID of vertical blanking.
