@@ -22,7 +22,10 @@ module ring_bridge_dst (
 );
 
   logic request_sync;
+  logic start;
+  logic settle;
   logic access;
+  logic access_write;
 
   sync_2ff u_sync_req (
     .clk (clk),
@@ -30,18 +33,41 @@ module ring_bridge_dst (
     .q   (request_sync)
   );
 
-  // Address, data and direction are held by the source while the request is
-  // up, so they are used here without capture flops.
-  assign access    = request_sync & ~br_ack & ~rst;
-  assign reg_wr    = access & br_write;
-  assign reg_rd    = access & ~br_write;
-  assign reg_addr  = br_addr;
+  // Request capture
+  // Address and direction are taken into local flops, so the write decode
+  // and the read mux start from this domain and only flop-to-flop paths
+  // cross. The write data is held by the source while the request is up
+  // and is used without capture.
+  assign start = request_sync & ~br_ack & ~settle & ~access;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      reg_addr     <= br_addr;
+      access_write <= br_write;
+    end
+  end
+
+  // reg_addr leads the access by a cycle, so a register block may answer
+  // from flops loaded through its own read mux in that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= 1'b0;
+      access <= 1'b0;
+    end else begin
+      settle <= start;
+      access <= settle;
+    end
+  end
+
+  // Register access
+  assign reg_wr    = access & access_write & ~rst;
+  assign reg_rd    = access & ~access_write & ~rst;
   assign reg_wdata = br_wdata;
 
   // Reset never raises the acknowledge and never drops it early. Dropping it
   // before the request falls would repeat the access once the reset ends.
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (access && !rst) begin
       br_ack <= 1'b1;
     end else if (!request_sync) begin
       br_ack <= 1'b0;

@@ -99,6 +99,42 @@ module core_regs (
   assign underflow = (underflow_sync ^ underflow_seen) & ~rst;
 
   // ---------------------------------------------------------------------------
+  // Write stage
+  // ---------------------------------------------------------------------------
+
+  logic        write_link;
+  logic        write_trigger;
+  logic        write_irq_status;
+  logic        write_irq_enable;
+  logic [7:0]  write_shadow;
+  logic [7:0]  write_override;
+  logic [31:0] write_data;
+
+  // Writes are decoded into registered enables and carried out a cycle
+  // later. The table and override registers sit beside the packer, far
+  // from the bridge, so a decoded enable needs a whole cycle to reach them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_link       <= 1'b0;
+      write_trigger    <= 1'b0;
+      write_irq_status <= 1'b0;
+      write_irq_enable <= 1'b0;
+      write_shadow     <= 8'd0;
+      write_override   <= 8'd0;
+    end else begin
+      write_link       <= reg_wr && reg_addr == ADDR_LINK_CTRL;
+      write_trigger    <= reg_wr && reg_addr == ADDR_ALLOC_TRIGGER;
+      write_irq_status <= reg_wr && reg_addr == ADDR_IRQ_STATUS;
+      write_irq_enable <= reg_wr && reg_addr == ADDR_IRQ_ENABLE;
+      write_shadow     <= (reg_wr && group == GROUP_SHADOW_TABLE) ? 8'd1 << index : 8'd0;
+      write_override   <= (reg_wr && group == GROUP_RATE_OVERRIDE) ? 8'd1 << index : 8'd0;
+    end
+    if (reg_wr) begin
+      write_data <= reg_wdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Control registers
   // ---------------------------------------------------------------------------
 
@@ -106,9 +142,9 @@ module core_regs (
     if (rst) begin
       link_en <= 1'b0;
       port_en <= 8'd0;
-    end else if (reg_wr && reg_addr == ADDR_LINK_CTRL) begin
-      link_en <= reg_wdata[0];
-      port_en <= reg_wdata[15:8];
+    end else if (write_link) begin
+      link_en <= write_data[0];
+      port_en <= write_data[15:8];
     end
   end
 
@@ -119,7 +155,7 @@ module core_regs (
       trigger_pending <= 1'b0;
     end else if (trigger_done) begin
       trigger_pending <= 1'b0;
-    end else if (reg_wr && reg_addr == ADDR_ALLOC_TRIGGER && reg_wdata[0]) begin
+    end else if (write_trigger && write_data[0]) begin
       trigger_pending <= 1'b1;
     end
   end
@@ -132,20 +168,24 @@ module core_regs (
   logic [7:0][17:0] override_rate;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      shadow_table <= 256'd0;
-    end else if (reg_wr && group == GROUP_SHADOW_TABLE) begin
-      shadow_table[32 * index +: 32] <= reg_wdata;
+    for (int word = 0; word < 8; word++) begin
+      if (rst) begin
+        shadow_table[32 * word +: 32] <= 32'd0;
+      end else if (write_shadow[word]) begin
+        shadow_table[32 * word +: 32] <= write_data;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      override_enable <= 8'd0;
-      override_rate   <= '0;
-    end else if (reg_wr && group == GROUP_RATE_OVERRIDE) begin
-      override_enable[index] <= reg_wdata[31];
-      override_rate[index]   <= reg_wdata[17:0];
+    for (int port = 0; port < 8; port++) begin
+      if (rst) begin
+        override_enable[port] <= 1'b0;
+        override_rate[port]   <= '0;
+      end else if (write_override[port]) begin
+        override_enable[port] <= write_data[31];
+        override_rate[port]   <= write_data[17:0];
+      end
     end
   end
 
@@ -164,7 +204,7 @@ module core_regs (
   logic [10:0] irq_enable;
 
   assign irq_events = {parity_error, underflow, |rb_overflow};
-  assign irq_clear  = (reg_wr && reg_addr == ADDR_IRQ_STATUS) ? reg_wdata[10:8] : 3'd0;
+  assign irq_clear  = write_irq_status ? write_data[10:8] : 3'd0;
   assign irq_status = {irq_sticky, irq_sync};
 
   // An event in the cycle of a clearing write stays set.
@@ -179,8 +219,8 @@ module core_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       irq_enable <= 11'd0;
-    end else if (reg_wr && reg_addr == ADDR_IRQ_ENABLE) begin
-      irq_enable <= reg_wdata[10:0];
+    end else if (write_irq_enable) begin
+      irq_enable <= write_data[10:0];
     end
   end
 
@@ -214,52 +254,63 @@ module core_regs (
   assign pairs_run  = region_run[11:8];
   assign pair_run   = pairs_run[index[2:1]];
 
+  logic [31:0] read_control;
+  logic [31:0] read_shadow;
+  logic [18:0] read_override;
+  logic [18:0] read_rate;
+  logic [24:0] read_buffer;
+  logic [12:0] read_gate;
+  logic        read_packer_run;
+  logic        read_pair_run;
+
+  // Entry of every group by index. The sources lie across the die, so this
+  // stage is registered in the cycle in which the bridge holds reg_addr
+  // ahead of reg_rd, and a read returns the values of that cycle.
+  always_ff @(posedge clk) begin
+    case (index)
+      3'd0:    read_control <= {16'd0, port_en, 7'd0, link_en};
+      3'd1:    read_control <= {31'd0, trigger_pending};
+      3'd2:    read_control <= {21'd0, irq_status};
+      3'd3:    read_control <= {21'd0, irq_enable};
+      3'd4:    read_control <= mtp_count;
+      3'd5:    read_control <= adv_cycles;
+      3'd6:    read_control <= underflow_count;
+      default: read_control <= parity_errors;
+    endcase
+    read_shadow     <= shadow_table[32 * index +: 32];
+    read_override   <= {override_enable[index], override_rate[index]};
+    read_rate       <= {rate_valid[index], rate_measured[index]};
+    read_buffer     <= {rb_dropped[index], rb_level[index]};
+    read_gate       <= region_run;
+    read_packer_run <= packer_run;
+    read_pair_run   <= pair_run;
+  end
+
+  // Group select
   always_comb begin
     reg_rdata = 32'd0;
     reg_err   = 1'b0;
     case (group)
       GROUP_CONTROL: begin
-        case (index)
-          3'd0: begin
-            reg_rdata[0]    = link_en;
-            reg_rdata[15:8] = port_en;
-          end
-          3'd1: reg_rdata[0] = trigger_pending;
-          3'd2: reg_rdata[10:0] = irq_status;
-          3'd3: reg_rdata[10:0] = irq_enable;
-          3'd4: begin
-            reg_rdata = mtp_count;
-            reg_err   = ~packer_run;
-          end
-          3'd5: begin
-            reg_rdata = adv_cycles;
-            reg_err   = ~packer_run;
-          end
-          3'd6: reg_rdata = underflow_count;
-          3'd7: begin
-            reg_rdata = parity_errors;
-            reg_err   = ~packer_run;
-          end
-        endcase
+        reg_rdata = read_control;
+        reg_err   = (index == 3'd4 || index == 3'd5 || index == 3'd7) && !read_packer_run;
       end
       GROUP_SHADOW_TABLE: begin
-        reg_rdata = shadow_table[32 * index +: 32];
+        reg_rdata = read_shadow;
       end
       GROUP_RATE_OVERRIDE: begin
-        reg_rdata = rate_override[index];
+        reg_rdata = {read_override[18], 13'd0, read_override[17:0]};
       end
       GROUP_RATE: begin
-        reg_rdata[31]   = rate_valid[index];
-        reg_rdata[17:0] = rate_measured[index];
-        reg_err         = ~packer_run;
+        reg_rdata = {read_rate[18], 13'd0, read_rate[17:0]};
+        reg_err   = ~read_packer_run;
       end
       GROUP_RB_STATUS: begin
-        reg_rdata[8:0]   = rb_level[index];
-        reg_rdata[31:16] = rb_dropped[index];
-        reg_err          = ~pair_run;
+        reg_rdata = {read_buffer[24:9], 7'd0, read_buffer[8:0]};
+        reg_err   = ~read_pair_run;
       end
       GROUP_GATE_STATUS: begin
-        reg_rdata[12:0] = region_run;
+        reg_rdata[12:0] = read_gate;
         reg_err         = index != 3'd0;
       end
       default: begin

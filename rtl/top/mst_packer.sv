@@ -98,6 +98,30 @@ module mst_packer (
     .stream          (stream)
   );
 
+  logic       table_valid;
+  logic       table_header;
+  logic       table_odd;
+  logic       table_new;
+  logic       table_allocated;
+  logic [2:0] table_stream;
+  logic [8:0] table_symbol;
+
+  // Table entry of the counted slot. The 64-way lookup fills most of a
+  // cycle, so the owner decode is left to the next stage.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_valid <= 1'b0;
+    end else begin
+      table_valid <= advance;
+    end
+    table_header    <= slot == 6'd0;
+    table_odd       <= slot[0];
+    table_new       <= table_switch;
+    table_allocated <= allocated;
+    table_stream    <= stream;
+    table_symbol    <= header_symbol;
+  end
+
   logic       lookup_valid;
   logic       lookup_header;
   logic       lookup_odd;
@@ -110,16 +134,16 @@ module mst_packer (
     if (rst) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= advance;
+      lookup_valid <= table_valid;
     end
-    lookup_header    <= slot == 6'd0;
-    lookup_odd       <= slot[0];
-    lookup_new_table <= table_switch;
-    lookup_owner     <= (slot != 6'd0 && allocated) ? 8'd1 << stream : 8'd0;
-    if (slot == 6'd0) begin
-      lookup_symbol <= header_symbol;
+    lookup_header    <= table_header;
+    lookup_odd       <= table_odd;
+    lookup_new_table <= table_new;
+    lookup_owner     <= (!table_header && table_allocated) ? 8'd1 << table_stream : 8'd0;
+    if (table_header) begin
+      lookup_symbol <= table_symbol;
     end else begin
-      lookup_symbol <= allocated ? STUFF : IDLE;
+      lookup_symbol <= table_allocated ? STUFF : IDLE;
     end
   end
 
@@ -134,13 +158,17 @@ module mst_packer (
   logic [7:0][QUEUE_WORDS-1:0][62:0] queue_words;
   logic [7:0]                        stream_parity_error;
 
-  // Override, else measured rate while valid
-  always_comb begin
+  // Override, else measured rate while valid. The choice is registered
+  // beside the streams because the override and rate registers lie far
+  // away, and the rate takes two cycles to reach a header's sum.
+  always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
-      if (rate_override[port][31]) begin
-        rate_used[port] = rate_override[port][17:0];
+      if (rst) begin
+        rate_used[port] <= '0;
+      end else if (rate_override[port][31]) begin
+        rate_used[port] <= rate_override[port][17:0];
       end else begin
-        rate_used[port] = rate_valid[port] ? rate_measured[port] : '0;
+        rate_used[port] <= rate_valid[port] ? rate_measured[port] : '0;
       end
     end
   end

@@ -108,9 +108,21 @@ module mtp_stream #(
 
   logic [6:0]  budget;
   logic [11:0] fraction;
-  logic [18:0] fraction_sum;
+  logic [12:0] fraction_sum;
+  logic [5:0]  rate_whole;
 
-  assign fraction_sum = {1'b0, rate} + {7'd0, fraction};
+  // The fraction sum for a header is formed in the cycle before it, and the
+  // carry into the whole slots is added at the header. Headers are at least
+  // 64 cycles apart, so the fraction can only have changed in that cycle by
+  // a clear, which the sum then leaves out.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      fraction_sum <= {1'b0, rate[11:0]};
+    end else begin
+      fraction_sum <= {1'b0, rate[11:0]} + {1'b0, fraction};
+    end
+    rate_whole <= rate[17:12];
+  end
 
   // Each owned slot uses one unit of budget, also when it leaves as stuff
   always_ff @(posedge clk) begin
@@ -121,7 +133,8 @@ module mtp_stream #(
       if (slot_new_table) begin
         {budget, fraction} <= {1'b0, rate};
       end else begin
-        {budget, fraction} <= fraction_sum;
+        budget   <= {1'b0, rate_whole} + {6'd0, fraction_sum[12]};
+        fraction <= fraction_sum[11:0];
       end
     end else if (slot_valid && slot_owned && budget != '0) begin
       budget <= budget - 1'b1;

@@ -27,6 +27,7 @@ module payload_calc (
   logic [7:0][5:0]  line_count;
   logic [7:0][19:0] symbol_sum;
   logic [7:0][19:0] mtp_sum;
+  logic [7:0]       mtp_full;
   logic [7:0]       window_start;
   logic [7:0]       window_kept;
   logic [7:0]       result_pending;
@@ -53,14 +54,18 @@ module payload_calc (
         line_count[port]     <= '0;
         symbol_sum[port]     <= '0;
         mtp_sum[port]        <= '0;
+        mtp_full[port]       <= 1'b0;
       end else if (rate_line[port]) begin
         window_spoiled[port] <= window_spoiled[port] | rate_first[port];
         line_count[port]     <= line_count[port] + 1'b1;
         symbol_sum[port]     <= symbol_sum[port] + {6'd0, rate_symbols[port]};
       end
 
-      if (!window_start[port] && mtp_start && mtp_sum[port] != MTP_LIMIT) begin
-        mtp_sum[port] <= mtp_sum[port] + 1'b1;
+      // Saturation is kept in a flag, which takes the 20-bit compare off
+      // the count enable.
+      if (!window_start[port] && mtp_start && !mtp_full[port]) begin
+        mtp_sum[port]  <= mtp_sum[port] + 1'b1;
+        mtp_full[port] <= mtp_sum[port] == MTP_LIMIT - 1'b1;
       end
 
       if (window_kept[port]) begin
