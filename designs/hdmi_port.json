@@ -79,7 +79,8 @@
       "+test=reset_ring",
       "+test=ring_slow",
       "+test=clock_stop",
-      "+test=ring_protocol"
+      "+test=ring_protocol",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

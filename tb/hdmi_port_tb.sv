@@ -45,6 +45,7 @@ module hdmi_port_tb;
   logic        rx_rst_n   = 1'b0;
   logic        core_rst_n = 1'b0;
   logic        ring_rst_n = 1'b0;
+  logic        test_mode  = 1'b0;
   logic [59:0] hdmi_data  = '0;
   logic        rb_credit  = 1'b0;
   logic        rb_wr_valid;
@@ -77,7 +78,7 @@ module hdmi_port_tb;
     .ring_in       (ring_in),
     .ring_out      (ring_out),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (4'b0000),
     .scan_out      (scan_out)
   );
@@ -525,6 +526,15 @@ module hdmi_port_tb;
       expect_port(address, expected.value, "(model)");
     endtask
 
+    // For registers that the bench keeps still while it reads them
+    task expect_model_now(logic [7:0] address);
+      expected_value_t expected = source.rx_register(address);
+      if (!expected.known)
+        fail($sformatf("register %02h has no known value at this point of the test", address));
+      else
+        expect_port(address, expected.value, "(model)");
+    endtask
+
     task check_overflows();
       logic [3:0]  answer;
       logic [31:0] data;
@@ -643,14 +653,55 @@ module hdmi_port_tb;
 
     // Lock threshold, several offsets and skews, a bit slip and loss of lock
     task lock_burst(int offset, int cycles);
-      logic [119:0] bits = '0;
-      logic [9:0]  token = CONTROL_TOKEN[0];
-      for (int k = 0; k < 2 * cycles; k++)
-        bits[offset + 10*k +: 10] = token;
-      for (int w = 0; w < (20 * cycles + offset + 19) / 20; w++)
-        raw_words.push_back({bits[20*w +: 20], bits[20*w +: 20], bits[20*w +: 20]});
+      int offsets [3] = '{offset, offset, offset};
+      lock_burst_channels(offsets, cycles);
+    endtask
+
+    task lock_burst_channels(int offsets [3], int cycles);
+      logic [119:0] bits [3];
+      int           last = 0;
+      foreach (bits[c]) begin
+        bits[c] = '0;
+        for (int k = 0; k < 2 * cycles; k++)
+          bits[c][offsets[c] + 10*k +: 10] = CONTROL_TOKEN[0];
+        if (offsets[c] > last)
+          last = offsets[c];
+      end
+      for (int w = 0; w < (20 * cycles + last + 19) / 20; w++)
+        raw_words.push_back({bits[2][20*w +: 20], bits[1][20*w +: 20], bits[0][20*w +: 20]});
       repeat (40)
         raw_words.push_back(60'h0);
+    endtask
+
+    // Raw line of control tokens with HSYNC on channel 0 over the first columns. From column
+    // start on, each channel carries the guard-band character where its mask bit is set.
+    function logic [9:0] raw_character(int channel, int column, int start, logic [15:0] mask);
+      if (column >= start && column < start + 16 && mask[column - start])
+        return VIDEO_GUARD_OUTER;
+      if (channel == 0 && column < 40)
+        return CONTROL_TOKEN[1];
+      return CONTROL_TOKEN[0];
+    endfunction
+
+    task raw_line(int length, int start, logic [15:0] masks [3]);
+      for (int pair = 0; pair < length / 2; pair++) begin
+        logic [59:0] word;
+        for (int c = 0; c < 3; c++) begin
+          word[20*c +: 10]      = raw_character(c, 2 * pair, start, masks[c]);
+          word[20*c + 10 +: 10] = raw_character(c, 2 * pair + 1, start, masks[c]);
+        end
+        raw_words.push_back(word);
+      end
+    endtask
+
+    task expect_h_total_after(int words_left, logic [31:0] low, logic [31:0] high, string what);
+      logic [3:0]  answer;
+      logic [31:0] data;
+      while (raw_words.size() > words_left)
+        @(posedge rx_clk);
+      read_port(H_TOTAL, answer, data);
+      if (answer != RING_DATA || (data !== low && data !== high))
+        fail($sformatf("H_TOTAL %s answered %0h %0d, expected %0d or %0d", what, answer, data, low, high));
     endtask
 
     task test_lock();
@@ -671,6 +722,64 @@ module hdmi_port_tb;
       lock_burst(4, 4);
       rx_cycles(60);
       expect_port(RX_STATUS, 32'hF, "after four hit cycles");
+
+      // Every offset on every channel, from rx reset
+      for (int round = 0; round < 10; round++) begin
+        int    sweep [3];
+        string where;
+        foreach (sweep[c])
+          sweep[c] = (round + 3 * c) % 10;
+        where = $sformatf("at offsets %0d %0d %0d", sweep[0], sweep[1], sweep[2]);
+        assert_rx_reset();
+        rx_cycles(4);
+        release_rx_reset();
+        rx_cycles(10);
+        lock_burst_channels(sweep, 3);
+        rx_cycles(60);
+        expect_port(RX_STATUS, 32'h0, {"after three hit cycles ", where});
+        lock_burst_channels(sweep, 4);
+        rx_cycles(60);
+        expect_port(RX_STATUS, 32'hF, {"after four hit cycles ", where});
+      end
+
+      // Deskew on channel 0, seen through the HSYNC edges that H_TOTAL measures
+      // Every line ends a long control period on all channels together at column 200. In the
+      // first lines one channel then carries a 7-character control period, starting at an odd or
+      // an even character, which must not move the deskew. In the last lines channel 0 leaves the
+      // long period one character early, which must, so line lengths alternate around 600.
+      begin
+        logic [15:0] together [3] = '{16'h0003, 16'h0003, 16'h0003};
+        logic [15:0] ragged [3]   = '{16'h0007, 16'h0006, 16'h0006};
+        assert_rx_reset();
+        rx_cycles(4);
+        release_rx_reset();
+        raw_line(600, 200, together);
+        raw_line(600, 200, together);
+        for (int variant = 0; variant < 6; variant++) begin
+          logic [15:0] masks [3];
+          int          channel = variant % 3;
+          bit          odd     = variant < 3;
+          foreach (masks[c])
+            if (c == channel)
+              masks[c] = odd ? 16'h0C07 : 16'h0E03;
+            else if (channel == 0)
+              masks[c] = odd ? 16'h1800 : 16'h0C00;
+            else
+              masks[c] = odd ? 16'h0600 : 16'h0300;
+          raw_line(600, 200, masks);
+          raw_line(600, 200, together);
+        end
+        for (int pair = 0; pair < 4; pair++) begin
+          raw_line(600, 199, ragged);
+          raw_line(600, 200, together);
+        end
+        for (int line = 3; line < 14; line++)
+          expect_h_total_after(6500 - 300 * line, 32'd600, 32'd600, "after short control periods");
+        for (int check = 0; check < 3; check++)
+          expect_h_total_after(1950 - 450 * check, 32'd599, 32'd601, "after ragged long control periods");
+        while (raw_words.size() > 0)
+          @(posedge rx_clk);
+      end
 
       // Each alignment from an rx reset, with a full frame checked
       for (int setting = 0; setting < 4; setting++) begin
@@ -779,6 +888,33 @@ module hdmi_port_tb;
         expect_model_register(PKT_STORE + 8'd7);
       end
 
+      // One error at every bit of the header and of each subpacket, an island on every line
+      // Only the packets under test carry PKT_TYPE, so the store and the counters hold still
+      // while they are read and the default packets of the following islands pass.
+      while (source.column < format.island_end() + 20)
+        @(posedge rx_clk);
+      format.island_mode = ISLAND_PER_LINE;
+      for (int position = 0; position < 64; position++) begin
+        DataPacket packet = source.new_packet(8'h82);
+        packet.header_error[position % 32] = 1'b1;
+        for (int n = 0; n < 4; n++)
+          packet.body_error[n][(position + 16 * n) % 64] = 1'b1;
+        source.queue_packet(packet);
+        while (source.packets.size() > 0)
+          @(posedge rx_clk);
+        while (source.column < format.island_end() + 80)
+          @(posedge rx_clk);
+        for (int word = 0; word < 8; word++)
+          expect_model_now(PKT_STORE + 8'(word));
+        if (position % 16 == 15) begin
+          expect_model_now(BCH_CORRECTED);
+          expect_model_now(BCH_FAILED);
+        end
+      end
+      while (source.column < format.island_end() + 20)
+        @(posedge rx_clk);
+      format.island_mode = ISLAND_PER_FRAME;
+
       // Another packet type once PKT_TYPE is changed
       wait_position(format.island_line + 2, 0);
       write_rx_ctrl(8'h11, 1'b0);
@@ -876,6 +1012,52 @@ module hdmi_port_tb;
       wait_frames(2);
       check_rx_registers();
       drain_stream();
+
+      // rx reset empties a full crossing FIFO while the core side waits for credits
+      // A line of 20 pixels fits into the emptied FIFO, so it must not count an overflow.
+      begin
+        VideoFormat narrow = new(120, 20, 8, 24, 10, 4, 2, 1);
+        assert_rx_reset();
+        rx_cycles(4);
+        start_source(narrow, 72);
+        source.rx_reset_begin();
+        release_rx_reset();
+        wait_locked();
+        wait_frames(1);
+
+        loss_allowed = 1'b1;
+        credits_held = 1'b1;
+        wait_frames(1);
+        source.stop_video();
+        while (!source.idle)
+          @(posedge rx_clk);
+        overflow_min = 1;
+        overflow_max = 32'h7FFF_FFFF;
+        check_overflows();
+
+        // The receiver would take VSYNC high at the end of the reset as a frame start
+        wait_position(format.v_sync + 1, 0);
+        assert_rx_reset();
+        rx_cycles(6);
+        release_rx_reset();
+        wait_locked();
+        wait_position(format.first_active_line(), 0);
+        resume_stream();
+        wait_position(format.first_active_line(), format.video_start() + 2);
+        source.stop_video();
+        wait_position(format.first_active_line() + 2, 0);
+        overflow_min = 0;
+        overflow_max = 0;
+        check_overflows();
+
+        credits_held = 1'b0;
+        rx_cycles(200);
+        resume_stream();
+        wait_frames(2);
+        drain_stream();
+        loss_allowed = 1'b0;
+        check_rx_registers();
+      end
     endtask
 
     // core reset in the middle of a line, then exactly four credits
@@ -1130,6 +1312,76 @@ module hdmi_port_tb;
       drain_stream();
     endtask
 
+    // Shift mode, where every synchronized reset follows its port
+    task test_shift_mode();
+      VideoFormat  video = new();
+      int          frame;
+      logic [3:0]  answer;
+      logic [31:0] data;
+      logic [8:0]  first_answer;
+      video.island_mode = ISLAND_PER_FRAME;
+      video.island_line = 1;
+      test_mode = 1'b1;
+      start_source(video, 131);
+      initial_reset();
+      wait_locked();
+      take_irq(5'b00010, 5'b11101);
+      wait_frames(1);
+      check_rx_registers();
+      check_port_node(32'h7, 32'h0, 32'h0);
+
+      // A WRITE sampled at the second ring_clk edge after the release is carried out
+      // Outside shift mode the synchronizer still holds the reset at that edge. The first edge
+      // is not used because Verilator updates the direct reset path only at a clock edge.
+      write_port(PORT_SCRATCH, 32'h1234_5678);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      ring_cycles(3);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      u_ring.send_frame(4'h0, RING_WRITE, PORT_SCRATCH, 32'h5A0F_C3E1, frame);
+      first_answer = 9'h000;
+      repeat (4) begin
+        @(posedge ring_clk);
+        if (ring_out[8] && first_answer == 9'h000)
+          first_answer = ring_out;
+      end
+      if (first_answer !== {1'b1, 4'hF, RING_ACK})
+        fail($sformatf("WRITE at the second edge after ring reset left as %03h, expected %03h",
+                       first_answer, {1'b1, 4'hF, RING_ACK}));
+      ring_cycles(10);
+      expect_port(PORT_SCRATCH, 32'h5A0F_C3E1, "after a WRITE at the end of ring reset");
+      take_irq(5'b00010, 5'b11101);
+
+      // rx and core resets in the middle of lines
+      wait_position(format.first_active_line() + 1, format.video_start() + 10);
+      assert_rx_reset();
+      rx_cycles(3);
+      release_rx_reset();
+      wait_locked();
+      wait_frames(1);
+      check_rx_registers();
+
+      wait_position(format.first_active_line() + 1, format.video_start() + 10);
+      @(posedge core_clk);
+      core_rst_n  <= 1'b0;
+      loss_allowed = 1'b1;
+      repeat (3)
+        @(posedge core_clk);
+      parse_state = WAIT_START;
+      core_rst_n <= 1'b1;
+      wait_frames(2);
+      drain_stream();
+      loss_allowed = 1'b0;
+      overflow_max = 4;
+      resume_stream();
+      wait_frames(1);
+      drain_stream();
+      check_rx_registers();
+      check_port_node(32'h7, 32'h3, 32'h0);
+    endtask
+
     // Register map of the node and every answer code
     task test_ring_protocol();
       VideoFormat  video = new();
@@ -1287,6 +1539,7 @@ module hdmi_port_tb;
       "ring_slow":     bench.test_ring_slow();
       "clock_stop":    bench.test_clock_stop();
       "ring_protocol": bench.test_ring_protocol();
+      "test_mode":     bench.test_shift_mode();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
