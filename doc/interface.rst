@@ -370,7 +370,9 @@ allocated to s, the first n_s = min(A_s, floor(acc_s + r_s)) of those slots
 are data slots and the rest stuff slots, and acc_s becomes the fractional
 part of acc_s + r_s. While the stream holds more than 128 symbols (the
 high-water mark, counting its rate buffer and the packer's queue), every
-allocated slot is a data slot. A data slot is sent as a stuff slot while fewer than four of the stream's
+allocated slot is a data slot. The mark is judged once for each slot pair,
+on what the stream holds when the pair is counted, less the symbols that
+earlier pairs take. A data slot is sent as a stuff slot while fewer than four of the stream's
 symbols are in the packer's queue, which holds words read from the rate
 buffer at least three cycles earlier.
 
