@@ -192,7 +192,8 @@ guard-band characters.
 
 HSYNC and VSYNC are taken from channel 0 in control periods and from TERC4
 bits 0 and 1 of channel 0 in data islands. Both are active high. A frame
-starts at a rising edge of VSYNC. DE is high for video characters and low
+starts at a rising edge of VSYNC, and VSYNC that is already high when the
+port locks or when rx reset ends counts as a rising edge. DE is high for video characters and low
 elsewhere. A video period may start and end at either character of a cycle.
 
 4.4 Character alignment and lock
