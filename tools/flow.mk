@@ -56,6 +56,7 @@ touch $(3)/in/reference.v.boxes
 sed -e 's|@TOP@|$($(1)_TOP)|g' \
     -e "s|@LIBS@|$$(cd $(3) && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')|" \
     -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$($(1)_CLOCKS),'$(clock)'))|" \
+    -e "s|@RESETS@|$(subst @, ,$(subst $(space),$(comma)@,$(subst :,:@,$($(1)_RESETS))))|" \
     -e 's|@SCAN_EN@|$($(1)_SCAN_EN)|g' -e 's|@THREADS@|$(NUM_CORES)|g' \
     tools/eqcheck_job.yaml.in > $(3)/job.yaml
 cd $$(realpath $(3)) && { $(EQ_EXE) --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$$?; }; \
