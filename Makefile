@@ -49,11 +49,22 @@ LEVELS := hdmi_port
 -include $(wildcard flow/*/level.mk)
 include tools/flow.mk
 
+# Picture script and spoiled cases of the top
+secunda_mst_PICTURE     ?= flow/top_picture.tcl
+secunda_mst_CHECK_CASES ?= $(wildcard tests/cases/top_floorplan_*.tcl)
+
 # $(call json_list,FILE,KEY): a list from a design file; for a list of
 # objects, their "port" fields
 json_list = $(shell test -f $(1) && $(PYTHON) -c 'import json, sys; \
   items = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
   print(" ".join(item["port"] if isinstance(item, dict) else item for item in items))' $(1) $(2))
+
+# $(call json_resets,FILE): every reset port of a design file with its active
+# level, as NAME:LEVEL words
+json_resets = $(shell test -f $(1) && $(PYTHON) -c 'import json, sys; \
+  design = json.load(open(sys.argv[1])); \
+  resets = [design["reset"]] + (design.get("more_resets") or []); \
+  print(" ".join(r["port"] + ":" + ("0" if r["active"] == "low" else "1") for r in resets))' $(1))
 
 define level_defaults
 $(1)_TOP          ?= $(1)
@@ -61,6 +72,7 @@ $(1)_JSON         ?= designs/$(1).json
 $(1)_RTL          ?= $$(call json_list,$$($(1)_JSON),files)
 $(1)_INCLUDE      ?= $$(call json_list,$$($(1)_JSON),inc)
 $(1)_CLOCKS       ?= $$(call json_list,$$($(1)_JSON),clocks)
+$(1)_RESETS       ?= $$(call json_resets,$$($(1)_JSON))
 $(1)_SDC          ?= constraints/$(1)_func.sdc
 $(1)_SDC_SHIFT    ?= constraints/$(1)_shift.sdc
 $(1)_CONFIG       ?= flow/$(1)/config.mk
@@ -69,7 +81,12 @@ $(1)_LAYOUT_FILES ?= $$(filter-out $$($(1)_TARGETS) $$($(1)_CONFIG),$$(wildcard 
 $(1)_SCAN_OUT     ?= scan_out
 $(1)_SCAN_EN      ?= scan_en
 $(1)_BLACKBOXES   ?=
+$(1)_LEFS         ?=
 $(1)_LIBS_SS      ?=
+$(1)_LIBS_TT      ?=
+$(1)_LIBS_FF      ?=
+$(1)_PICTURE      ?= flow/picture.tcl
+$(1)_CHECK_CASES  ?= $$(wildcard tests/cases/floorplan_*.tcl)
 $(1)_DEPS         ?=
 $(1)_EXTRA_INPUTS ?=
 endef
@@ -91,9 +108,13 @@ define write_stamp
   fi
 endef
 
-# Inputs shared by several stages
+# Inputs shared by several stages. The views of the macros are hashed by
+# content, so a new partition abstract redoes the top's layout even when the
+# top's netlist is unchanged.
 sdc_files    = $(wildcard constraints/$(1)_*.sdc) constraints/common_margins.sdc
-layout_files = $($(1)_CONFIG) $($(1)_LAYOUT_FILES) $(LAYOUT_HOOKS) $(call sdc_files,$(1))
+views        = $($(1)_LEFS) $($(1)_LIBS_SS)
+layout_files = $($(1)_CONFIG) $($(1)_LAYOUT_FILES) $(LAYOUT_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
+level_lefs   = $(TECH_LEF) $(CELL_LEFS) $($(1)_LEFS)
 LAYOUT_HOOKS = flow/scan_trace.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/export_stage.tcl
 results      = $(abspath $(BUILD)/$(1)/orfs/results/asap7/$(1)/base)
 logs         = $(BUILD)/$(1)/logs
@@ -170,7 +191,7 @@ timing-%: $(BUILD)/%/reports/timing_func_ss.rpt
 	@grep -E "^(wns|tns|cells|slvt)" $<
 
 $(BUILD)/%/stamps/timing.sha: $(BUILD)/%/place.def FORCE
-	$(call write_stamp,$@,$< flow/report_timing.tcl $(call sdc_files,$*),$(LIBS_SS))
+	$(call write_stamp,$@,$< flow/report_timing.tcl $(call sdc_files,$*) $($*_LIBS_SS),$(LIBS_SS))
 
 $(BUILD)/%/reports/timing_func_ss.rpt: $(BUILD)/%/stamps/timing.sha
 	@mkdir -p $(dir $@)
@@ -189,7 +210,7 @@ check-%: $(BUILD)/%/reports/checks.txt
 
 $(BUILD)/%/stamps/check.sha: $(BUILD)/%/place.def FORCE
 	$(call write_stamp,$@,$< flow/check_constraints.tcl flow/check_floorplan.tcl flow/scan_trace.tcl \
-	  $($*_TARGETS) $($*_CONFIG) $(call sdc_files,$*),$(LIBS_SS))
+	  $($*_TARGETS) $($*_CONFIG) $(call sdc_files,$*) $(call views,$*),$(LIBS_SS))
 
 $(BUILD)/%/reports/checks.txt: $(BUILD)/%/stamps/check.sha
 	@mkdir -p $(dir $@)
@@ -205,17 +226,18 @@ $(BUILD)/%/reports/checks.txt: $(BUILD)/%/stamps/check.sha
 
 # $(call check_floorplan,LEVEL,DEF)
 check_floorplan = CHECK_DEF=$(2) CHECK_TARGETS=$($(1)_TARGETS) CHECK_CONFIG=$($(1)_CONFIG) \
-  CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
+  CHECK_LEFS='$(call level_lefs,$(1))' \
   openroad -exit -no_init -no_splash flow/check_floorplan.tcl 2>&1 | grep -E "^(check|FAIL|pass)"
 
-# Each case under tests/cases/floorplan_* spoils the placed DEF in one way,
+# Each case of a level (LEVEL_CHECK_CASES) spoils the placed DEF in one way,
 # and the check must fail on it, at the check that its "fails:" line names.
 test-check-floorplan-%: $(BUILD)/%/place.def
 	@mkdir -p $(BUILD)/$*/cases
-	@for case in tests/cases/floorplan_*.tcl; do \
+	@test -n "$($*_CHECK_CASES)" || { echo "test-check-floorplan-$*: no cases"; exit 1; }
+	@for case in $($*_CHECK_CASES); do \
 	  name=$$(basename $$case .tcl); \
 	  expected=$$(sed -n 's/^# fails: //p' $$case); \
-	  CASE_IN=$< CASE_OUT=$(BUILD)/$*/cases/$$name.def CASE_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
+	  CASE_IN=$< CASE_OUT=$(BUILD)/$*/cases/$$name.def CASE_LEFS='$(call level_lefs,$*)' \
 	    openroad -exit -no_init -no_splash $$case > $(BUILD)/$*/cases/$$name.log 2>&1; \
 	  if $(call check_floorplan,$*,$(BUILD)/$*/cases/$$name.def) > $(BUILD)/$*/cases/$$name.txt; then \
 	    echo "$$name: the check passed a spoiled layout"; exit 1; \
@@ -233,8 +255,8 @@ equiv-%: $(BUILD)/%/equivalence/result.txt
 	@cat $<
 
 $(BUILD)/%/stamps/equivalence.sha: $(BUILD)/%/place.def FORCE
-	$(call write_stamp,$@,$(BUILD)/$*/place_check.v $($*_RTL) $(EQUIVALENCE_INPUTS), \
-	  $($*_CLOCKS) $($*_SCAN_EN) $($*_SCAN_OUT) $(LIBS_SS) $($*_LIBS_SS))
+	$(call write_stamp,$@,$(BUILD)/$*/place_check.v $($*_RTL) $(EQUIVALENCE_INPUTS) $($*_LIBS_SS), \
+	  $($*_CLOCKS) $($*_RESETS) $($*_SCAN_EN) $($*_SCAN_OUT) $(LIBS_SS) $($*_LIBS_SS))
 
 $(BUILD)/%/equivalence/result.txt: $(BUILD)/%/stamps/equivalence.sha
 	$(call equivalence_run,$*,$(BUILD)/$*/place_check.v,$(BUILD)/$*/equivalence)
@@ -245,11 +267,11 @@ $(BUILD)/%/equivalence/result.txt: $(BUILD)/%/stamps/equivalence.sha
 picture-%: $(BUILD)/%/place.png ;
 
 $(BUILD)/%/stamps/picture.sha: $(BUILD)/%/place.def FORCE
-	$(call write_stamp,$@,$< flow/picture.tcl,$(CELL_LEFS))
+	$(call write_stamp,$@,$< $($*_PICTURE) $($*_LEFS),$(CELL_LEFS))
 
 $(BUILD)/%/place.png: $(BUILD)/%/stamps/picture.sha
-	PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS)' PICTURE_PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl \
+	PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_LEFS='$(call level_lefs,$*)' PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $($*_PICTURE) \
 	  > $(call logs,$*)/picture.log 2>&1 || { tail -20 $(call logs,$*)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
@@ -260,7 +282,8 @@ $(BUILD)/%/place.png: $(BUILD)/%/stamps/picture.sha
 abstract-%: $(BUILD)/%/abstract/done ;
 
 $(BUILD)/%/stamps/abstract.sha: $(BUILD)/%/place.def FORCE
-	$(call write_stamp,$@,$< flow/write_abstract.tcl $(call sdc_files,$*),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+	$(call write_stamp,$@,$< flow/write_abstract.tcl $(call sdc_files,$*) \
+	  $($*_LIBS_SS) $($*_LIBS_TT) $($*_LIBS_FF),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
 
 $(BUILD)/%/abstract/done: $(BUILD)/%/stamps/abstract.sha
 	@rm -rf $(dir $@) && mkdir -p $(dir $@)sdc

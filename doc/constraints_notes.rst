@@ -137,29 +137,50 @@ launching domain for the constraint checks.
 =========
 
 The outline was planned at 52 x 100 um for 22,000 cells with 5,000 scan
-flops, and is derived again from the first synthesis of the full partition at
-58% utilization. The figures of the derivation are listed below.
+flops. Most of the difference in size comes from the depth of the crossing
+FIFO (``CDC_FIFO_DEPTH``), which may be any even depth from 8 to 24. The
+default depth is the one whose placed cell count comes nearest the 22,000-cell
+estimate. The counts of the two depths that were placed are listed below.
+
+=====  ==================  ==================
+Depth  Cells at synthesis  Cells at placement
+=====  ==================  ==================
+16     13,533              14,094
+24     15,965              16,667
+=====  ==================  ==================
+
+The count grows with the depth and stays below the estimate even at 24, so
+24 is the default. The 16-entry figures were taken before the latest change
+to the ring bridge. The read index of a 24-entry FIFO has room for 32
+entries, and synthesis warns that a read can pass entry 23. The index wraps
+after entry 23, so the warning points to no fault in the design, but at this
+depth the equivalence check of section 6 ends without an answer.
+
+The outline is derived from the synthesis at depth 24 at 58% utilization.
+The figures of the derivation are listed below.
 
 ==========================================  ==================
 Quantity                                    Value
 ==========================================  ==================
-Cells at the first synthesis                13,748
-Registers                                   3,250
-Cell area                                   1,982.3 um2
-Flops swapped to SDFHx1                     3,226
-Scan area added (0.0729 um2 a flop)         235.2 um2
-Cell area with scan                         2,217.5 um2
-Core area at 58%                            3,823 um2
-Core, 100:52 high to wide, on the grid      44.604 x 85.86 um
-Sites and rows                              826 x 318
+Cells at synthesis                          15,965
+Registers                                   3,729
+Cell area                                   2,259.7 um2
+Flops swapped to SDFHx1                     3,703
+Scan area added (0.0729 um2 a flop)         269.9 um2
+Cell area with scan                         2,529.6 um2
+Core area at 58%                            4,361 um2
+Core, 100:52 high to wide, on the grid      47.628 x 91.80 um
+Sites and rows                              882 x 340
 Utilization of that core                    57.9%
-Die, with a 1.08 um margin                  46.764 x 88.02 um
+Die, with a 1.08 um margin                  49.788 x 93.96 um
 ==========================================  ==================
 
 The core keeps the planned proportion, taller than wide, so that the stream
 still runs north from the HDMI pins to the write port. Its width is rounded up
 to whole sites of 0.054 um and its height to whole rows of 0.27 um. Taps,
-port buffers and repair come on top of the 58%.
+port buffers and repair come on top of the 58%. The top reads the outline from
+the partition's abstract, so its floorplan follows a new outline without
+further edits.
 
 5 Pins, grid and scan
 =====================
@@ -210,29 +231,36 @@ wide, so that it starts and ends at the north edge, where its scan pins are.
 6 Placed results
 ================
 
-The partition was synthesized, floorplanned and placed on the RTL of the
-full partition with the constraints above. Timing is at SS in ``func``, with
-5% derates, the setup uncertainty of section 1, scan flops in place and the
-clocks still ideal, so it is an estimate until the tree is built. The
-partition holds no clock gate of its own, because ``core_clk`` arrives gated
-from the top. The results are listed below.
+The results below come from ``make place-hdmi_port`` and the timing, check,
+abstract and equivalence steps after it, run on 20 December 2026 on the
+working tree over commit 9e62442, with ``CDC_FIFO_DEPTH`` at 24. Timing is
+at SS in ``func``, with 5% derates, the setup uncertainty of section 1, scan
+flops in place and the clocks still ideal, so it is an estimate until the
+tree is built. The partition holds no clock gate of its own, because
+``core_clk`` arrives gated from the top. The results are listed below.
 
 =====================================  ==================================
 Figure                                 Value
 =====================================  ==================================
-Cells at synthesis                     13,533
-Cells at placement (taps left out)     14,094
-SLVT cells                             22 (0.2%)
-Scan flops                             3,252 on 4 chains
-Utilization at placement               61.0% of 3,830 um2
-core_clk WNS, TNS                      +334.6 ps, 0 ps
-rx_clk WNS                             +517.1 ps
-ring_clk WNS                           +987.4 ps
-Equivalence with the RTL               equivalent (``scan_en`` at 0)
+Cells at synthesis                     15,965
+Cells at placement (taps left out)     16,667
+SLVT cells                             28 (0.2%)
+Scan flops                             3,703 on 4 chains
+Utilization at placement               60.0% of 4,372 um2
+core_clk WNS, TNS                      +323.7 ps, 0 ps
+rx_clk WNS                             +398.6 ps
+ring_clk WNS                           +987.6 ps
+Equivalence with the RTL               no answer (16 entries: equivalent)
 =====================================  ==================================
 
 The worst core_clk path runs from ``rb_credit`` through the credit count to
 ``u_write.word_ready``, with the 400 ps input budget ahead of it. Between
-registers the worst is 362 ps of slack, from the crossing FIFO's read index
-to the formatter's pixel register. Hold was not judged, because the clocks are
-ideal and hold is repaired after the tree is built.
+registers the worst is 345.4 ps of slack, from ``u_write.word_ready`` to the
+formatter's slot register. Hold was not judged, because the clocks are ideal
+and hold is repaired after the tree is built.
+
+The equivalence check of the 24-entry partition found no relation between
+the registers of the netlist and those of the RTL, and named the resets as
+the likely cause. The same RTL with 16 entries was proven equivalent in the
+same way, so the unused read indices of the 24-entry FIFO are suspected. The
+partition is not proven equivalent until that is resolved.

@@ -48,12 +48,31 @@ close $config
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
+# Die outline as a closed list of corners in database units
+set die_corners {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  lappend die_corners [$point getX] [$point getY]
+}
+if {[lrange $die_corners 0 1] ne [lrange $die_corners end-1 end]} {
+  lappend die_corners {*}[lrange $die_corners 0 1]
+}
+set die_edges {}
+foreach {x0 y0} [lrange $die_corners 0 end-2] {x1 y1} [lrange $die_corners 2 end] {
+  lappend die_edges [list $x0 $y0 $x1 $y1]
+}
+
 set width  [um [$die dx]]
 set height [um [$die dy]]
+set tall   [expr {$height > $width}]
+set planned_tall [dict get $targets taller_than_wide]
 set ok [expr {abs($width - [dict get $targets die_width_um]) < 0.1 &&
-              abs($height - [dict get $targets die_height_um]) < 0.1 && $height > $width}]
-result outline $ok [format "%.2f x %.2f um, planned %s x %s, taller than wide" \
-  $width $height [dict get $targets die_width_um] [dict get $targets die_height_um]]
+              abs($height - [dict get $targets die_height_um]) < 0.1 && $tall == $planned_tall}]
+set shape_name {"wider than tall" "taller than wide"}
+result outline $ok [format "%.3f x %.3f um, %s, planned %.3f x %.3f, %s" \
+  $width $height [lindex $shape_name $tall] [dict get $targets die_width_um] \
+  [dict get $targets die_height_um] [lindex $shape_name $planned_tall]]
 
 # ---------------------------------------------------------------------------
 # Utilization and keep-outs
@@ -78,7 +97,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+# The core is the die drawn in by its margin. On a rectilinear die that
+# takes the margin times the perimeter off the area, plus four margin squares.
+set die_area  0.0
+set perimeter 0.0
+foreach edge $die_edges {
+  lassign $edge x0 y0 x1 y1
+  set die_area  [expr {$die_area + 0.5 * ([um $x0] * [um $y1] - [um $x1] * [um $y0])}]
+  set perimeter [expr {$perimeter + [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+}
+set margin    [um [expr {[$core xMin] - [$die xMin]}]]
+set core_area [expr {abs($die_area) - $margin * $perimeter + 4 * $margin * $margin}]
 set utilization [expr {$cell_area / $core_area}]
 lassign [dict get $targets utilization] low high
 result utilization [expr {$utilization >= $low && $utilization <= $high}] \
@@ -91,6 +120,47 @@ result keep-outs [expr {![llength $outside] && ![llength $in_keepout]}] \
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
+# Outer edges take the side of the die box they lie on. An edge inside the
+# box bounds a notch and is named by the side of the notch that it forms
+# (notch_west has the die to its west).
+proc inside_die {x y} {
+  set inside 0
+  foreach edge $::die_edges {
+    lassign $edge x0 y0 x1 y1
+    if {($y0 > $y) != ($y1 > $y) && $x < $x0 + double($y - $y0) * ($x1 - $x0) / ($y1 - $y0)} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+
+proc edge_side {x0 y0 x1 y1} {
+  set die $::die
+  if {$x0 == $x1} {
+    if {$x0 == [$die xMin]} { return left }
+    if {$x0 == [$die xMax]} { return right }
+    return [expr {[inside_die [expr {$x0 - 1}] [expr {($y0 + $y1) / 2}]] ? "notch_west" : "notch_east"}]
+  }
+  if {$y0 == [$die yMin]} { return bottom }
+  if {$y0 == [$die yMax]} { return top }
+  return [expr {[inside_die [expr {($x0 + $x1) / 2}] [expr {$y0 - 1}]] ? "notch_south" : "notch_north"}]
+}
+
+proc nearest_edge {x y} {
+  set best ""
+  foreach edge $::die_edges {
+    lassign $edge x0 y0 x1 y1
+    set dx [expr {max(min($x0, $x1) - $x, 0, $x - max($x0, $x1))}]
+    set dy [expr {max(min($y0, $y1) - $y, 0, $y - max($y0, $y1))}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set side [edge_side $x0 $y0 $x1 $y1]
+    }
+  }
+  return $side
+}
+
 set wrong {}
 set unlisted {}
 set high_pins {}
@@ -122,10 +192,7 @@ foreach bterm [$block getBTerms] {
     lappend wrong "$name unplaced"
     continue
   }
-  set distance [dict create \
-    left   [expr {$x - [$die xMin]}] right [expr {[$die xMax] - $x}] \
-    bottom [expr {$y - [$die yMin]}] top   [expr {[$die yMax] - $y}]]
-  set side [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+  set side [nearest_edge $x $y]
   if {$expected eq ""} {
     lappend unlisted $name
   } elseif {$side ne $expected} {
@@ -189,8 +256,12 @@ proc scan_loads {net} {
 set chains {}
 set problems {}
 set on_chains 0
-foreach bterm [$block getBTerms] {
-  if {![regexp "^[dict get $targets scan_in]\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
+# Only the level's own chains are traced. At the top, the lower indices
+# belong to the partitions, whose scan ports end on their macros.
+dict for {index planned} [dict get $targets scan_chains] {
+  set bterm [$block findBTerm "[dict get $targets scan_in]\[$index\]"]
+  if {$bterm eq "NULL"} {
+    lappend problems "chain $index has no scan input"
     continue
   }
   set domains {}
@@ -206,7 +277,7 @@ foreach bterm [$block getBTerms] {
       break
     }
     if {[llength $flops] == 0} {
-      set end [lindex $ports 0 1]
+      set end [lmap port $ports {lindex $port 1}]
       break
     }
     set inst [lindex $flops 0 1]
@@ -215,11 +286,12 @@ foreach bterm [$block getBTerms] {
     set net [[$inst findITerm QN] getNet]
   }
   incr on_chains $length
+  # The last flop can also drive a functional output through buffers and
+  # inverters, so the scan output only has to be among the ports reached.
   set expected "[dict get $targets scan_out]\[$index\]"
-  if {$end ne $expected} {
+  if {$expected ni $end} {
     lappend problems "chain $index ends at '$end', not $expected"
   }
-  set planned [dict get $targets scan_chains $index]
   if {[dict keys $domains] ne [list $planned]} {
     lappend problems "chain $index holds [dict keys $domains], planned $planned"
   }
@@ -244,18 +316,19 @@ result scan-chains [expr {[llength $chains] == $planned && ![llength $problems]}
 # ---------------------------------------------------------------------------
 # Routing layers and supply pins
 # ---------------------------------------------------------------------------
-set top_layer [dict get $targets max_routing_layer]
+# Signals and supplies have limits of their own, because the grid of a
+# level can reach above its signal layers.
+set top_layer    [dict get $targets max_routing_layer]
+set supply_layer [dict get $targets max_supply_layer]
 set setting [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : "unset"}]
 set high_wires {}
 set supply_layers {}
 foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
+  set limit [expr {[$net isSpecial] ? [level_of $supply_layer] : [level_of $top_layer]}]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > [level_of $top_layer]} {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
         lappend high_wires [$net getName]
       }
     }
@@ -272,8 +345,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 result routing-layers [expr {$setting eq $top_layer && ![llength $high_wires] && ![llength $high_pins]}] \
-  "flow routes to $setting, planned $top_layer; [llength [lsort -unique $high_wires]] supply nets\
-  and [llength $high_pins] pins above it"
+  "flow routes to $setting, planned $top_layer; supplies planned up to $supply_layer;\
+  [llength [lsort -unique $high_wires]] nets and [llength [lsort -unique $high_pins]] pins above their limits"
 result supply-pins [expr {[dict keys $supply_layers] eq [list [dict get $targets supply_pin_layer]]}] \
   "on [dict keys $supply_layers], planned [dict get $targets supply_pin_layer]"
 

@@ -20,10 +20,11 @@ export ASAP7_USE_VT  = LVT SLVT
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Outline from the first synthesis at 58%, taller than wide so that the
-# stream runs north: 826 sites by 318 rows inside a 1.08 um margin.
-export DIE_AREA  = 0 0 46.764 88.02
-export CORE_AREA = 1.08 1.08 45.684 86.94
+# Outline from the synthesis with 24 crossing FIFO entries at 58%, taller
+# than wide so that the stream runs north: 882 sites by 340 rows inside a
+# 1.08 um margin.
+export DIE_AREA  = 0 0 49.788 93.96
+export CORE_AREA = 1.08 1.08 48.708 92.88
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/hdmi_port/pins.tcl
 export PDN_TCL            = $(FLOW_DIR)/hdmi_port/pdn.tcl

@@ -8,8 +8,9 @@ set targets {}
 # ---------------------------------------------------------------------------
 # Outline and placement
 # ---------------------------------------------------------------------------
-dict set targets die_width_um       46.764
-dict set targets die_height_um      88.02
+dict set targets die_width_um       49.788
+dict set targets die_height_um      93.96
+dict set targets taller_than_wide   1
 dict set targets utilization        {0.50 0.72}
 dict set targets keepouts           {}
 
@@ -44,4 +45,5 @@ dict set targets scan_chains        {0 rx_clk 1 rx_clk 2 core_clk 3 ring_clk}
 # Layers
 # ---------------------------------------------------------------------------
 dict set targets max_routing_layer  M5
+dict set targets max_supply_layer   M5
 dict set targets supply_pin_layer   M5

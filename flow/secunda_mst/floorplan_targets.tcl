@@ -14,6 +14,7 @@ set targets {}
 # ---------------------------------------------------------------------------
 dict set targets die_width_um       $die_width
 dict set targets die_height_um      $die_height
+dict set targets taller_than_wide   0
 dict set targets utilization        {0.02 0.20}
 
 # Channels between partitions and beside the row, the gaps between SRAM
@@ -38,12 +39,12 @@ dict set targets keepouts [lmap box $keepouts {
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-# The notch side is the west edge of the notch, facing the link side.
+# The DP pins are on the notch's west edge, facing the link side.
 dict set targets pin_sides {
   bottom {hdmi*_data[*] rx_clk* rx_rst_n*}
   left   {core_clk core_rst_n scan_en test_mode scan_in[*] scan_out[*]
           ring_in[*] ring_out[*] ring_clk ring_rst_n irq port_status[*]}
-  notch  {dp_data[*] dp_ready link_clk link_rst_n}
+  notch_west {dp_data[*] dp_ready link_clk link_rst_n}
 }
 dict set targets pin_max_layer      M5
 
@@ -67,4 +68,5 @@ dict set targets scan_chains        {32 core_clk 33 core_clk 34 core_clk 35 core
 # Layers
 # ---------------------------------------------------------------------------
 dict set targets max_routing_layer  M7
+dict set targets max_supply_layer   M9
 dict set targets supply_pin_layer   M9

@@ -4,7 +4,7 @@
 // ===========================================================================
 
 module hdmi_port #(
-  parameter int CDC_FIFO_DEPTH = 16
+  parameter int CDC_FIFO_DEPTH = 24
 ) (
   input  logic [59:0] hdmi_data,
   input  logic        rx_clk,
