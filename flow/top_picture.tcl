@@ -8,6 +8,21 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# Supply wires removed in this session only, because the offscreen viewer
+# ignores the display controls and the grid would hide the cells.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+  }
+}
+
 # save_image needs an explicit area and width when the viewer runs
 # offscreen, and the supply grid is hidden so the cells show.
 set die [[ord::get_db_block] getDieArea]
