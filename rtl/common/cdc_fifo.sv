@@ -156,8 +156,18 @@ module cdc_fifo #(
   // Empty and head entry
   assign read_busy = rrst | read_flag | read_ack | write_flag_sync | write_ack_sync;
   assign rd_empty  = read_busy | (read_gray == write_gray_sync);
-  assign rd_data   = entry[read_index];
   assign read_pop  = rd_en & ~rd_empty;
+
+  // Unused index codes read zero, so a depth that is not a power of two
+  // leaves no unknown value in the read mux.
+  always_comb begin
+    rd_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_index == INDEX_BITS'(index)) begin
+        rd_data = entry[index];
+      end
+    end
+  end
 
   // Pointer advance
   assign read_count_next = (read_count == PTR_LAST) ? PTR_FIRST : read_count + 1'b1;
