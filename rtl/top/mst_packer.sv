@@ -42,6 +42,19 @@ module mst_packer (
   localparam logic [8:0] IDLE  = 9'h000;
 
   // ---------------------------------------------------------------------------
+  // Region reset
+  // ---------------------------------------------------------------------------
+
+  // The packer takes a registered copy of its region reset, because the gate
+  // control flop lies far away and reaches every register here. The output
+  // FIFO keeps the direct reset for its crossing handshake.
+  logic region_rst;
+
+  always_ff @(posedge clk) begin
+    region_rst <= rst;
+  end
+
+  // ---------------------------------------------------------------------------
   // Slot counter
   // ---------------------------------------------------------------------------
 
@@ -64,7 +77,7 @@ module mst_packer (
   assign pair_start   = advance & ~slot[0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (region_rst) begin
       slot            <= '0;
       room            <= 1'b0;
       pairs_in_flight <= '0;
@@ -86,8 +99,8 @@ module mst_packer (
 
   slot_alloc u_slot_alloc (
     .clk             (clk),
-    .rst             (rst),
-    .slot            (slot),
+    .rst             (region_rst),
+    .slot_odd        (slot[0]),
     .header_count    (header_count),
     .shadow_table    (shadow_table),
     .trigger_pending (trigger_pending),
@@ -106,10 +119,9 @@ module mst_packer (
   logic [2:0] table_stream;
   logic [8:0] table_symbol;
 
-  // Table entry of the counted slot. The 64-way lookup fills most of a
-  // cycle, so the owner decode is left to the next stage.
+  // Table entry of the counted slot
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (region_rst) begin
       table_valid <= 1'b0;
     end else begin
       table_valid <= advance;
@@ -131,7 +143,7 @@ module mst_packer (
 
   // Looked-up slot
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (region_rst) begin
       lookup_valid <= 1'b0;
     end else begin
       lookup_valid <= table_valid;
@@ -151,6 +163,7 @@ module mst_packer (
   // Streams
   // ---------------------------------------------------------------------------
 
+  logic                              pair_counted;
   logic [7:0][17:0]                  rate_used;
   logic [7:0]                        claim;
   logic [7:0][QUEUE_WORDS-1:0]       read_select;
@@ -158,12 +171,13 @@ module mst_packer (
   logic [7:0][QUEUE_WORDS-1:0][62:0] queue_words;
   logic [7:0]                        stream_parity_error;
 
-  // Override, else measured rate while valid. The choice is registered
-  // beside the streams because the override and rate registers lie far
-  // away, and the rate takes two cycles to reach a header's sum.
+  // The even slot of a pair is in the table stage a cycle after it is counted
+  assign pair_counted = table_valid & ~table_odd;
+
+  // Override, else measured rate while valid
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
-      if (rst) begin
+      if (region_rst) begin
         rate_used[port] <= '0;
       end else if (rate_override[port][31]) begin
         rate_used[port] <= rate_override[port][17:0];
@@ -178,9 +192,10 @@ module mst_packer (
       .QUEUE_WORDS (QUEUE_WORDS)
     ) u_stream (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (region_rst),
       .port_run       (port_run[port]),
       .rate           (rate_used[port]),
+      .pair_counted   (pair_counted),
       .slot_valid     (lookup_valid),
       .slot_header    (lookup_header),
       .slot_new_table (lookup_new_table),
@@ -220,7 +235,7 @@ module mst_packer (
     .QUEUE_WORDS (QUEUE_WORDS)
   ) u_funnel (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (region_rst),
     .slot_valid  (lookup_valid),
     .slot_odd    (lookup_odd),
     .slot_claim  (claim),
@@ -272,7 +287,7 @@ module mst_packer (
 
   payload_calc u_payload_calc (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (region_rst),
     .port_run      (port_run),
     .mtp_start     (header_count),
     .rate_line     (rate_line),
@@ -297,7 +312,7 @@ module mst_packer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (region_rst) begin
       mtp_count     <= '0;
       adv_cycles    <= '0;
       parity_errors <= '0;
@@ -331,11 +346,11 @@ module mst_packer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (region_rst) begin
       count_history   <= '0;
       slots_unwritten <= '0;
     end else begin
-      assert ($isunknown(rst) || slots_unwritten_next <= slots_recent);
+      assert ($isunknown(region_rst) || slots_unwritten_next <= slots_recent);
       count_history   <= {count_history[3:0], advance};
       slots_unwritten <= slots_unwritten_next;
     end

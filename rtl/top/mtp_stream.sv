@@ -10,6 +10,7 @@ module mtp_stream #(
   input  logic                         rst,
   input  logic                         port_run,
   input  logic [17:0]                  rate,
+  input  logic                         pair_counted,
   input  logic                         slot_valid,
   input  logic                         slot_header,
   input  logic                         slot_new_table,
@@ -33,7 +34,11 @@ module mtp_stream #(
 
   logic clear;
 
-  assign clear = rst | ~port_run;
+  // The clear is registered, because port_run comes from the gate control
+  // across the core and reaches most registers here.
+  always_ff @(posedge clk) begin
+    clear <= rst | ~port_run;
+  end
 
   // ---------------------------------------------------------------------------
   // Refill requests
@@ -107,37 +112,70 @@ module mtp_stream #(
   // ---------------------------------------------------------------------------
 
   logic [6:0]  budget;
+  logic [6:0]  budget_next;
+  logic        budget_left;
+  logic        budget_left_next;
   logic [11:0] fraction;
+  logic [11:0] fraction_next;
+  logic [17:0] rate_sample;
+  logic [17:6] rate_upper;
+  logic [6:0]  low_sum;
+  logic [11:6] fraction_upper;
   logic [12:0] fraction_sum;
   logic [5:0]  rate_whole;
 
-  // The fraction sum for a header is formed in the cycle before it, and the
-  // carry into the whole slots is added at the header. Headers are at least
-  // 64 cycles apart, so the fraction can only have changed in that cycle by
-  // a clear, which the sum then leaves out.
+  // The rate comes from far away and is first taken into a register here.
+  // The fraction sum for a header is then formed over the two cycles before
+  // it, low half first, from one sample of the rate and the fraction.
+  // Headers are at least 64 cycles apart, so only a clear can change the
+  // fraction in that time, and a clear loads both stages as for a zero
+  // fraction.
   always_ff @(posedge clk) begin
     if (clear) begin
-      fraction_sum <= {1'b0, rate[11:0]};
+      low_sum        <= {1'b0, rate_sample[5:0]};
+      fraction_upper <= '0;
+      fraction_sum   <= {1'b0, rate_sample[11:0]};
     end else begin
-      fraction_sum <= {1'b0, rate[11:0]} + {1'b0, fraction};
+      low_sum        <= {1'b0, rate_sample[5:0]} + {1'b0, fraction[5:0]};
+      fraction_upper <= fraction[11:6];
+      fraction_sum   <= {{1'b0, rate_upper[11:6]} + {1'b0, fraction_upper} + {6'd0, low_sum[6]}, low_sum[5:0]};
     end
-    rate_whole <= rate[17:12];
+    rate_sample <= rate;
+    rate_upper  <= rate_sample[17:6];
+    rate_whole  <= rate_upper[17:12];
   end
 
-  // Each owned slot uses one unit of budget, also when it leaves as stuff
+  // Each owned slot uses one unit of budget, also when it leaves as stuff.
+  // The claim reads a flag of a nonzero budget, formed beside the budget
+  // from the same cases rather than from its sum.
+  always_comb begin
+    budget_next      = budget;
+    fraction_next    = fraction;
+    budget_left_next = budget_left;
+    if (slot_valid && slot_header) begin
+      if (slot_new_table) begin
+        {budget_next, fraction_next} = {1'b0, rate_sample};
+        budget_left_next             = rate_sample[17:12] != '0;
+      end else begin
+        budget_next      = {1'b0, rate_whole} + {6'd0, fraction_sum[12]};
+        fraction_next    = fraction_sum[11:0];
+        budget_left_next = (rate_whole != '0) | fraction_sum[12];
+      end
+    end else if (slot_valid && slot_owned && budget_left) begin
+      budget_next      = budget - 1'b1;
+      budget_left_next = budget != 7'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      budget   <= '0;
-      fraction <= '0;
-    end else if (slot_valid && slot_header) begin
-      if (slot_new_table) begin
-        {budget, fraction} <= {1'b0, rate};
-      end else begin
-        budget   <= {1'b0, rate_whole} + {6'd0, fraction_sum[12]};
-        fraction <= fraction_sum[11:0];
-      end
-    end else if (slot_valid && slot_owned && budget != '0) begin
-      budget <= budget - 1'b1;
+      budget      <= '0;
+      fraction    <= '0;
+      budget_left <= 1'b0;
+    end else begin
+      budget      <= budget_next;
+      fraction    <= fraction_next;
+      budget_left <= budget_left_next;
     end
   end
 
@@ -148,17 +186,34 @@ module mtp_stream #(
   logic [9:0]             words_outside;
   logic [12:0]            symbols_held;
   logic [SYMBOL_BITS-1:0] symbols;
-  logic                   above_high_water;
+  logic [2:0]             above_mark;
+  logic                   claim_last;
+  logic [1:0]             claims_unseen;
+  logic                   high_water;
 
   // A word requested two cycles ago is in neither rb_level nor symbols
   assign words_outside = {1'b0, rb_level} + {9'd0, request_age[2]};
   assign symbols_held  = {words_outside, 3'b000} - {3'b000, words_outside} + 13'(symbols);
 
+  // The held count of the cycle in which a pair is counted misses the claims
+  // of the previous pair, which fall in that cycle and the next. The count is
+  // compared for none, one and two of them, and the pair's mark is chosen a
+  // cycle later once both claims are known.
+  assign claims_unseen = {1'b0, claim_last} + {1'b0, claim};
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      above_high_water <= 1'b0;
+      above_mark <= '0;
+      claim_last <= 1'b0;
+      high_water <= 1'b0;
     end else begin
-      above_high_water <= symbols_held > 13'(HIGH_WATER);
+      above_mark[0] <= symbols_held > 13'(HIGH_WATER);
+      above_mark[1] <= symbols_held > 13'(HIGH_WATER + 4);
+      above_mark[2] <= symbols_held > 13'(HIGH_WATER + 8);
+      claim_last    <= claim;
+      if (pair_counted) begin
+        high_water <= above_mark[claims_unseen];
+      end
     end
   end
 
@@ -166,7 +221,7 @@ module mtp_stream #(
   // Claims and funnel position
   // ---------------------------------------------------------------------------
 
-  assign claim = slot_valid & slot_owned & ((budget != '0) | above_high_water) & (symbols >= SYMBOL_BITS'(4));
+  assign claim = slot_valid & slot_owned & (budget_left | high_water) & (symbols >= SYMBOL_BITS'(4));
   assign pop   = claim & (read_offset >= 3'd3);
 
   // A word is counted from the cycle in which its data returns, a cycle

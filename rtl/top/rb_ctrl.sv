@@ -63,18 +63,34 @@ module rb_ctrl (
   // ---------------------------------------------------------------------------
 
   logic       read_request;
+  logic       queue_request;
+  logic       level_request;
   logic       read_go;
+  logic       level_write;
   logic       write_go;
   logic       drop;
   logic       full;
   logic [7:0] read_pointer;
   logic [7:0] write_pointer;
 
+  // The SRAM pins, the write queue and the counters lie apart, so each takes
+  // its own copy of the request flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_request  <= 1'b0;
+      queue_request <= 1'b0;
+      level_request <= 1'b0;
+    end else begin
+      read_request  <= rd_req;
+      queue_request <= rd_req;
+      level_request <= rd_req;
+    end
+  end
+
   // A request takes the port even when the buffer is empty and is then not
   // performed. This keeps the level compare out of the SRAM write path.
   assign full     = level[8];
-  assign read_go  = read_request & (level != 9'd0);
-  assign pop      = ~read_request & queue_ready;
+  assign pop      = ~queue_request & queue_ready;
   assign write_go = pop & ~full;
   assign drop     = pop & full;
 
@@ -87,19 +103,20 @@ module rb_ctrl (
   // Pointers and level
   // ---------------------------------------------------------------------------
 
+  assign read_go     = level_request & (level != 9'd0);
+  assign level_write = ~level_request & queue_ready & ~full;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_request  <= 1'b0;
       read_pointer  <= 8'd0;
       write_pointer <= 8'd0;
       level         <= 9'd0;
     end else begin
-      read_request <= rd_req;
       if (read_go) begin
         read_pointer <= read_pointer + 8'd1;
         level        <= level - 9'd1;
       end
-      if (write_go) begin
+      if (level_write) begin
         write_pointer <= write_pointer + 8'd1;
         level         <= level + 9'd1;
       end
@@ -124,7 +141,7 @@ module rb_ctrl (
       rd_valid  <= read_done;
       credit    <= pop;
       overflow  <= drop;
-      dropped   <= dropped + {15'd0, drop};
+      dropped   <= dropped + {15'd0, overflow};
     end
   end
 

@@ -61,6 +61,19 @@ module secunda_mst (
     .rst       (core_rst)
   );
 
+  // The register block and its bridge take a registered copy of the core
+  // reset, placed beside them, because the synchronizer sits at the pin and
+  // its tree to the far registers misses the cycle. Shift mode bypasses the
+  // copy like the synchronizer.
+  logic regs_rst_copy;
+  logic regs_rst;
+
+  always_ff @(posedge core_clk) begin
+    regs_rst_copy <= core_rst;
+  end
+
+  assign regs_rst = test_mode ? core_rst : regs_rst_copy;
+
   reset_sync u_link_reset (
     .clk       (link_clk),
     .rst_n_in  (link_rst_n),
@@ -793,7 +806,7 @@ module secunda_mst (
 
   ring_bridge_dst u_core_bridge (
     .clk       (core_clk),
-    .rst       (core_rst),
+    .rst       (regs_rst),
     .br_req    (br_req),
     .br_write  (br_write),
     .br_addr   (br_addr),
@@ -811,7 +824,7 @@ module secunda_mst (
 
   core_regs u_core_regs (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (regs_rst),
     .reg_wr           (reg_wr),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),

@@ -6,7 +6,7 @@
 module slot_alloc (
   input  logic         clk,
   input  logic         rst,
-  input  logic [5:0]   slot,
+  input  logic         slot_odd,
   input  logic         header_count,
   // The entry of slot 0 is ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -68,7 +68,9 @@ module slot_alloc (
   // ---------------------------------------------------------------------------
 
   logic [63:1][3:0] active_table;
-  logic [63:0][3:0] lookup_table;
+  logic [31:0][7:0] pair_table;
+  logic [4:0]       next_pair;
+  logic [1:0][3:0]  pair_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -79,8 +81,24 @@ module slot_alloc (
   end
 
   // Slot 0 is the header and never allocated
-  assign lookup_table = {active_table, 4'b0000};
-  assign allocated    = lookup_table[slot][3];
-  assign stream       = lookup_table[slot][2:0];
+  assign pair_table = {active_table, 4'b0000};
+
+  // The entries of a pair are fetched while the odd slot of the pair before
+  // it is counted, which keeps the wide lookup off the slot counter. Slot 1
+  // is fetched before a table switch, so the switch writes its entry.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_pair  <= 5'd1;
+      pair_entry <= '0;
+    end else if (slot_odd) begin
+      next_pair  <= next_pair + 5'd1;
+      pair_entry <= pair_table[next_pair];
+    end else if (table_switch) begin
+      pair_entry[1] <= shadow_table[7:4];
+    end
+  end
+
+  assign allocated = pair_entry[slot_odd][3];
+  assign stream    = pair_entry[slot_odd][2:0];
 
 endmodule
