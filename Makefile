@@ -312,13 +312,16 @@ ci-flow: equiv-hdmi_port check-hdmi_port test-check-floorplan-hdmi_port
 # CI: sources and benches, the partition's flow, early sign-off of each level
 # ---------------------------------------------------------------------------
 SIGNOFF      ?= signoff
-CI_FUNCTION  ?= lock,design,bench
+SIGNOFF_JOBS ?= 8
+CI_FUNCTION  ?= lock,design,bench,mutants
 
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/hdmi_port.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_hdmi_port
-	$(SIGNOFF) run signoff/secunda_mst.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_secunda_mst
+	$(SIGNOFF) run signoff/hdmi_port.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) \
+	  --out $(BUILD)/signoff/ci_hdmi_port
+	$(SIGNOFF) run signoff/secunda_mst.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) \
+	  --out $(BUILD)/signoff/ci_secunda_mst
 
 ci-early: place-hdmi_port synth-secunda_mst
 	$(SIGNOFF) run signoff/hdmi_port.toml --early $(BUILD)/hdmi_port/place.def \
