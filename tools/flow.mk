@@ -62,3 +62,15 @@ sed -e 's|@TOP@|$($(1)_TOP)|g' \
 cd $$(realpath $(3)) && { $(EQ_EXE) --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$$?; }; \
   tail -5 eqcheck.log; echo "eqcheck exit $$status" > result.txt; test $$status -eq 0
 endef
+
+# ---------------------------------------------------------------------------
+# Four-state simulation
+# ---------------------------------------------------------------------------
+SIM_EXE := poppy
+
+# $(call four_state_run,FILELIST,TOP,LOG): one run of the simulator from an
+# unknown start, passing only on its PASS line
+define four_state_run
+$(SIM_EXE) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+grep -q "XCHECK PASS" $(3) || { tail -5 $(3); exit 1; }
+endef
