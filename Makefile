@@ -309,13 +309,41 @@ write_view = ABSTRACT_ODB=$(call results,$(1))/3_place.odb \
 ci-flow: equiv-hdmi_port check-hdmi_port test-check-floorplan-hdmi_port
 
 # ---------------------------------------------------------------------------
+# Four-state reset check: no unknown control output after reset
+# ---------------------------------------------------------------------------
+# The RTL of a level with its SRAM and clock-gate models and the check's
+# testbench; $(1) is the level, $(2) the folder of the RTL.
+xcheck_files = tests/xcheck/icg_model.sv \
+  $(if $(filter secunda_mst,$(1)),$(2)/model/fakeram_256x64.sv) \
+  $(addprefix $(2)/,$($(1)_RTL)) tests/xcheck/$(1)_xcheck_tb.sv
+
+xcheck-%: FORCE
+	@mkdir -p $(BUILD)/$*/xcheck
+	@printf '%s\n' $(call xcheck_files,$*,.) > $(BUILD)/$*/xcheck/files.f
+	$(call four_state_run,$(BUILD)/$*/xcheck/files.f,$*_xcheck_tb,$(BUILD)/$*/xcheck/run.log)
+	@grep "XCHECK" $(BUILD)/$*/xcheck/run.log
+
+# The check must fail on a copy of the RTL with one reset removed.
+test-xcheck: FORCE
+	@rm -rf $(BUILD)/xcheck_case && mkdir -p $(BUILD)/xcheck_case
+	@cp -r rtl model $(BUILD)/xcheck_case/
+	@cd $(BUILD)/xcheck_case && patch -s -p1 < $(CURDIR)/tests/cases/xcheck_unreset_idle.patch
+	@printf '%s\n' $(call xcheck_files,secunda_mst,$(BUILD)/xcheck_case) > $(BUILD)/xcheck_case/files.f
+	@if $(SIM_EXE) sim -f $(BUILD)/xcheck_case/files.f --top secunda_mst_xcheck_tb --seed 1 \
+	    > $(BUILD)/xcheck_case/run.log 2>&1 && grep -q "XCHECK PASS" $(BUILD)/xcheck_case/run.log; then \
+	  echo "test-xcheck: the check passed on the patched RTL"; exit 1; \
+	else \
+	  echo "test-xcheck: fails as it should: $$(grep -m1 'XCHECK FAIL' $(BUILD)/xcheck_case/run.log)"; \
+	fi
+
+# ---------------------------------------------------------------------------
 # CI: sources and benches, the partition's flow, early sign-off of each level
 # ---------------------------------------------------------------------------
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION  ?= lock,design,bench,mutants
 
-ci: ci-function ci-flow ci-early
+ci: ci-function xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/hdmi_port.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) \
@@ -329,5 +357,5 @@ ci-early: place-hdmi_port synth-secunda_mst
 	$(SIGNOFF) run signoff/secunda_mst.toml --early $(BUILD)/secunda_mst/synth/netlist.v \
 	  --out $(BUILD)/signoff/early_secunda_mst
 
-.PHONY: ci ci-function ci-early ci-flow FORCE
+.PHONY: ci ci-function ci-early ci-flow test-xcheck FORCE
 FORCE:
