@@ -21,11 +21,12 @@ module ring_bridge_dst (
   input  logic        reg_err
 );
 
-  logic request_sync;
-  logic start;
-  logic settle;
-  logic access;
-  logic access_write;
+  logic       request_sync;
+  logic       start;
+  logic       settle;
+  logic [1:0] read_wait;
+  logic       access;
+  logic       access_write;
 
   sync_2ff u_sync_req (
     .clk (clk),
@@ -38,7 +39,7 @@ module ring_bridge_dst (
   // and the read mux start from this domain and only flop-to-flop paths
   // cross. The write data is held by the source while the request is up
   // and is used without capture.
-  assign start = request_sync & ~br_ack & ~settle & ~access;
+  assign start = request_sync & ~br_ack & ~settle & (read_wait == 2'b00) & ~access;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -47,15 +48,18 @@ module ring_bridge_dst (
     end
   end
 
-  // reg_addr leads the access by a cycle, so a register block may answer
-  // from flops loaded through its own read mux in that cycle.
+  // reg_addr leads a write by one cycle and a read by three. A register
+  // block can then decode the address and pass the read through two
+  // registered mux stages before reg_rd.
   always_ff @(posedge clk) begin
     if (rst) begin
-      settle <= 1'b0;
-      access <= 1'b0;
+      settle    <= 1'b0;
+      read_wait <= 2'b00;
+      access    <= 1'b0;
     end else begin
-      settle <= start;
-      access <= settle;
+      settle    <= start;
+      read_wait <= {read_wait[0], settle & ~access_write};
+      access    <= (settle & access_write) | read_wait[1];
     end
   end
 

@@ -166,10 +166,18 @@ module core_regs (
 
   logic [7:0]       override_enable;
   logic [7:0][17:0] override_rate;
+  logic             table_reset;
+
+  // The tables take a local copy of the reset, placed among them, to keep
+  // the core reset tree off their 400 flops. Writes cannot arrive in the
+  // cycle it lags behind.
+  always_ff @(posedge clk) begin
+    table_reset <= rst;
+  end
 
   always_ff @(posedge clk) begin
     for (int word = 0; word < 8; word++) begin
-      if (rst) begin
+      if (table_reset) begin
         shadow_table[32 * word +: 32] <= 32'd0;
       end else if (write_shadow[word]) begin
         shadow_table[32 * word +: 32] <= write_data;
@@ -179,7 +187,7 @@ module core_regs (
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
-      if (rst) begin
+      if (table_reset) begin
         override_enable[port] <= 1'b0;
         override_rate[port]   <= '0;
       end else if (write_override[port]) begin
@@ -243,17 +251,53 @@ module core_regs (
   end
 
   // ---------------------------------------------------------------------------
-  // Read mux
+  // Read path
   // ---------------------------------------------------------------------------
 
-  logic       packer_run;
-  logic [3:0] pairs_run;
-  logic       pair_run;
+  // The bridge holds reg_addr three cycles ahead of reg_rd. The address is
+  // decoded into local flops first, with one index copy per group. Each
+  // group then reads its entry through a registered mux beside its sources,
+  // and a one-hot AND-OR forms the answer. A read returns the values held
+  // two cycles before reg_rd.
+  localparam int GROUPS = 6;
 
-  assign packer_run = region_run[12];
-  assign pairs_run  = region_run[11:8];
-  assign pair_run   = pairs_run[index[2:1]];
+  localparam int SELECT_CONTROL       = 0;
+  localparam int SELECT_SHADOW_TABLE  = 1;
+  localparam int SELECT_RATE_OVERRIDE = 2;
+  localparam int SELECT_RATE          = 3;
+  localparam int SELECT_RB_STATUS     = 4;
+  localparam int SELECT_GATE_STATUS   = 5;
 
+  logic [3:0]        pairs_run;
+  logic [GROUPS-1:0] select;
+  logic [2:0]        index_control;
+  logic [2:0]        index_shadow;
+  logic [2:0]        index_override;
+  logic [2:0]        index_rate;
+  logic [2:0]        index_buffer;
+  logic              control_packer;
+  logic              gate_first;
+
+  assign pairs_run = region_run[11:8];
+
+  // Address decode
+  always_ff @(posedge clk) begin
+    select[SELECT_CONTROL]       <= group == GROUP_CONTROL;
+    select[SELECT_SHADOW_TABLE]  <= group == GROUP_SHADOW_TABLE;
+    select[SELECT_RATE_OVERRIDE] <= group == GROUP_RATE_OVERRIDE;
+    select[SELECT_RATE]          <= group == GROUP_RATE;
+    select[SELECT_RB_STATUS]     <= group == GROUP_RB_STATUS;
+    select[SELECT_GATE_STATUS]   <= group == GROUP_GATE_STATUS;
+    index_control                <= index;
+    index_shadow                 <= index;
+    index_override               <= index;
+    index_rate                   <= index;
+    index_buffer                 <= index;
+    control_packer               <= index == 3'd4 || index == 3'd5 || index == 3'd7;
+    gate_first                   <= index == 3'd0;
+  end
+
+  // Entry of every group
   logic [31:0] read_control;
   logic [31:0] read_shadow;
   logic [18:0] read_override;
@@ -262,12 +306,12 @@ module core_regs (
   logic [12:0] read_gate;
   logic        read_packer_run;
   logic        read_pair_run;
+  logic        read_control_packer;
+  logic        read_gate_first;
+  logic [GROUPS-1:0] read_select;
 
-  // Entry of every group by index. The sources lie across the die, so this
-  // stage is registered in the cycle in which the bridge holds reg_addr
-  // ahead of reg_rd, and a read returns the values of that cycle.
   always_ff @(posedge clk) begin
-    case (index)
+    case (index_control)
       3'd0:    read_control <= {16'd0, port_en, 7'd0, link_en};
       3'd1:    read_control <= {31'd0, trigger_pending};
       3'd2:    read_control <= {21'd0, irq_status};
@@ -277,46 +321,33 @@ module core_regs (
       3'd6:    read_control <= underflow_count;
       default: read_control <= parity_errors;
     endcase
-    read_shadow     <= shadow_table[32 * index +: 32];
-    read_override   <= {override_enable[index], override_rate[index]};
-    read_rate       <= {rate_valid[index], rate_measured[index]};
-    read_buffer     <= {rb_dropped[index], rb_level[index]};
-    read_gate       <= region_run;
-    read_packer_run <= packer_run;
-    read_pair_run   <= pair_run;
+    read_shadow         <= shadow_table[32 * index_shadow +: 32];
+    read_override       <= {override_enable[index_override], override_rate[index_override]};
+    read_rate           <= {rate_valid[index_rate], rate_measured[index_rate]};
+    read_buffer         <= {rb_dropped[index_buffer], rb_level[index_buffer]};
+    read_gate           <= region_run;
+    read_packer_run     <= region_run[12];
+    read_pair_run       <= pairs_run[index_buffer[2:1]];
+    read_control_packer <= control_packer;
+    read_gate_first     <= gate_first;
+    read_select         <= select;
   end
 
   // Group select
-  always_comb begin
-    reg_rdata = 32'd0;
-    reg_err   = 1'b0;
-    case (group)
-      GROUP_CONTROL: begin
-        reg_rdata = read_control;
-        reg_err   = (index == 3'd4 || index == 3'd5 || index == 3'd7) && !read_packer_run;
-      end
-      GROUP_SHADOW_TABLE: begin
-        reg_rdata = read_shadow;
-      end
-      GROUP_RATE_OVERRIDE: begin
-        reg_rdata = {read_override[18], 13'd0, read_override[17:0]};
-      end
-      GROUP_RATE: begin
-        reg_rdata = {read_rate[18], 13'd0, read_rate[17:0]};
-        reg_err   = ~read_packer_run;
-      end
-      GROUP_RB_STATUS: begin
-        reg_rdata = {read_buffer[24:9], 7'd0, read_buffer[8:0]};
-        reg_err   = ~read_pair_run;
-      end
-      GROUP_GATE_STATUS: begin
-        reg_rdata[12:0] = read_gate;
-        reg_err         = index != 3'd0;
-      end
-      default: begin
-        reg_err = 1'b1;
-      end
-    endcase
+  always_ff @(posedge clk) begin
+    reg_rdata <= ({32{read_select[SELECT_CONTROL]}} & read_control)
+               | ({32{read_select[SELECT_SHADOW_TABLE]}} & read_shadow)
+               | ({32{read_select[SELECT_RATE_OVERRIDE]}}
+                  & {read_override[18], 13'd0, read_override[17:0]})
+               | ({32{read_select[SELECT_RATE]}} & {read_rate[18], 13'd0, read_rate[17:0]})
+               | ({32{read_select[SELECT_RB_STATUS]}}
+                  & {read_buffer[24:9], 7'd0, read_buffer[8:0]})
+               | ({32{read_select[SELECT_GATE_STATUS]}} & {19'd0, read_gate});
+    reg_err   <= (read_select == '0)
+               | (read_select[SELECT_CONTROL] & read_control_packer & ~read_packer_run)
+               | (read_select[SELECT_RATE] & ~read_packer_run)
+               | (read_select[SELECT_RB_STATUS] & ~read_pair_run)
+               | (read_select[SELECT_GATE_STATUS] & ~read_gate_first);
   end
 
 endmodule

@@ -19,16 +19,40 @@ module payload_calc (
   localparam logic [17:0] RATE_MAX  = 18'h3FFFF;
 
   // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+
+  // Line starts and MTP starts are taken into local flops together, so the
+  // window sees them in the same order a cycle later.
+  logic             mtp_seen;
+  logic [7:0]       line_seen;
+  logic [7:0]       first_seen;
+  logic [7:0][13:0] symbols_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mtp_seen  <= 1'b0;
+      line_seen <= 8'd0;
+    end else begin
+      mtp_seen  <= mtp_start;
+      line_seen <= rate_line;
+    end
+    first_seen   <= rate_first;
+    symbols_seen <= rate_symbols;
+  end
+
+  // ---------------------------------------------------------------------------
   // Line windows
   // ---------------------------------------------------------------------------
 
   logic [7:0]       window_open;
   logic [7:0]       window_spoiled;
   logic [7:0][5:0]  line_count;
-  logic [7:0][19:0] symbol_sum;
+  logic [7:0]       line_last;
   logic [7:0][19:0] mtp_sum;
   logic [7:0]       mtp_full;
   logic [7:0]       window_start;
+  logic [7:0]       window_end;
   logic [7:0]       window_kept;
   logic [7:0]       result_pending;
   logic [7:0][19:0] result_symbols;
@@ -40,37 +64,77 @@ module payload_calc (
   // its count.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      window_start[port] = rate_line[port] & (~window_open[port] | line_count[port] == 6'd63);
-      window_kept[port]  = rate_line[port] & window_open[port] & line_count[port] == 6'd63
-                         & ~window_spoiled[port] & ~rate_first[port];
+      window_end[port]   = line_seen[port] & window_open[port] & line_last[port];
+      window_start[port] = line_seen[port] & (~window_open[port] | line_last[port]);
+      window_kept[port]  = window_end[port] & ~window_spoiled[port] & ~first_seen[port];
     end
   end
 
-  // Sums of the window
+  // Line count and MTP count
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
       if (window_start[port]) begin
         window_spoiled[port] <= 1'b0;
         line_count[port]     <= '0;
-        symbol_sum[port]     <= '0;
+        line_last[port]      <= 1'b0;
         mtp_sum[port]        <= '0;
         mtp_full[port]       <= 1'b0;
-      end else if (rate_line[port]) begin
-        window_spoiled[port] <= window_spoiled[port] | rate_first[port];
-        line_count[port]     <= line_count[port] + 1'b1;
-        symbol_sum[port]     <= symbol_sum[port] + {6'd0, rate_symbols[port]};
+      end else begin
+        if (line_seen[port]) begin
+          window_spoiled[port] <= window_spoiled[port] | first_seen[port];
+          line_count[port]     <= line_count[port] + 1'b1;
+          line_last[port]      <= line_count[port] == 6'd62;  // count reaches 63
+        end
+
+        // Saturation is kept in a flag, which takes the 20-bit compare off
+        // the count enable.
+        if (mtp_seen && !mtp_full[port]) begin
+          mtp_sum[port]  <= mtp_sum[port] + 1'b1;
+          mtp_full[port] <= mtp_sum[port] == MTP_LIMIT - 1'b1;
+        end
       end
 
-      // Saturation is kept in a flag, which takes the 20-bit compare off
-      // the count enable.
-      if (!window_start[port] && mtp_start && !mtp_full[port]) begin
-        mtp_sum[port]  <= mtp_sum[port] + 1'b1;
-        mtp_full[port] <= mtp_sum[port] == MTP_LIMIT - 1'b1;
+      if (window_end[port]) begin
+        result_mtps[port] <= mtp_sum[port];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Symbol sum
+  // ---------------------------------------------------------------------------
+
+  // The 20-bit sum is added in two halves over two cycles, the low half
+  // first. The result is taken in the cycle after the high half and the sum
+  // is cleared then. The next line start is hundreds of cycles away.
+  logic [7:0]       add_high;
+  logic [7:0]       add_carry;
+  logic [7:0][3:0]  add_upper;
+  logic [7:0][9:0]  sum_low;
+  logic [7:0][9:0]  sum_high;
+  logic [7:0]       close_high;
+  logic [7:0]       close_take;
+  logic [7:0]       kept_high;
+  logic [7:0]       kept_take;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 8; port++) begin
+      add_high[port] <= line_seen[port] & window_open[port];
+      if (line_seen[port] && !window_open[port]) begin
+        sum_low[port]  <= '0;
+        sum_high[port] <= '0;
+      end else if (line_seen[port]) begin
+        {add_carry[port], sum_low[port]} <= {1'b0, sum_low[port]} + {1'b0, symbols_seen[port][9:0]};
+        add_upper[port] <= symbols_seen[port][13:10];
+      end else if (add_high[port]) begin
+        sum_high[port] <= sum_high[port] + {6'd0, add_upper[port]} + {9'd0, add_carry[port]};
+      end else if (close_take[port]) begin
+        sum_low[port]  <= '0;
+        sum_high[port] <= '0;
       end
 
-      if (window_kept[port]) begin
-        result_symbols[port] <= symbol_sum[port] + {6'd0, rate_symbols[port]};
-        result_mtps[port]    <= mtp_sum[port];
+      if (close_take[port]) begin
+        result_symbols[port] <= {sum_high[port], sum_low[port]};
       end
     end
   end
@@ -80,10 +144,18 @@ module payload_calc (
     for (int port = 0; port < 8; port++) begin
       if (rst || !port_run[port]) begin
         window_open[port]    <= 1'b0;
+        close_high[port]     <= 1'b0;
+        close_take[port]     <= 1'b0;
+        kept_high[port]      <= 1'b0;
+        kept_take[port]      <= 1'b0;
         result_pending[port] <= 1'b0;
       end else begin
-        window_open[port]    <= window_open[port] | rate_line[port];
-        result_pending[port] <= window_kept[port] | (result_pending[port] & ~divider_take[port]);
+        window_open[port]    <= window_open[port] | line_seen[port];
+        close_high[port]     <= window_end[port];
+        close_take[port]     <= close_high[port];
+        kept_high[port]      <= window_kept[port];
+        kept_take[port]      <= kept_high[port];
+        result_pending[port] <= kept_take[port] | (result_pending[port] & ~divider_take[port]);
       end
     end
   end

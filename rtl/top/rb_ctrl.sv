@@ -21,39 +21,52 @@ module rb_ctrl (
 );
 
   // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The port region reset is copied into a flop beside the controller. The
+  // copy releases a cycle late, which is safe because the partition leaves
+  // reset through its own synchronizer two cycles after the region. A word
+  // taken in the first cycle of a reset is cleared with the rest a cycle
+  // later.
+  logic local_reset;
+
+  always_ff @(posedge clk) begin
+    local_reset <= rst;
+  end
+
+  // ---------------------------------------------------------------------------
   // Write queue
   // ---------------------------------------------------------------------------
 
-  logic [63:0] queue [4];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic [2:0]  queue_count;
-  logic        queue_ready;
-  logic        push;
-  logic        pop;
+  // The queue shifts towards entry 0, so the SRAM write data comes straight
+  // from flops that can sit at the SRAM pins.
+  logic [3:0][63:0] queue;
+  logic [2:0]       queue_count;
+  logic [2:0]       queue_slot;
+  logic             queue_ready;
+  logic             push;
+  logic             pop;
 
   // Push needs no full check because the partition spends a credit per word.
-  assign push        = wr_valid & ~rst;
+  assign push        = wr_valid & ~local_reset;
   assign queue_ready = queue_count != 3'd0;
+  assign queue_slot  = queue_count - {2'd0, pop};
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_tail] <= wr_data;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (push && queue_slot == 3'(entry)) begin
+        queue[entry] <= wr_data;
+      end else if (pop && entry < 3) begin
+        queue[entry] <= queue[(entry + 1) % 4];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_head  <= 2'd0;
-      queue_tail  <= 2'd0;
+    if (local_reset) begin
       queue_count <= 3'd0;
     end else begin
-      if (push) begin
-        queue_tail <= queue_tail + 2'd1;
-      end
-      if (pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
       queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
     end
   end
@@ -76,7 +89,7 @@ module rb_ctrl (
   // The SRAM pins, the write queue and the counters lie apart, so each takes
   // its own copy of the request flop.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       read_request  <= 1'b0;
       queue_request <= 1'b0;
       level_request <= 1'b0;
@@ -97,7 +110,7 @@ module rb_ctrl (
   assign ram_ce    = read_request | write_go;
   assign ram_we    = ~read_request;
   assign ram_addr  = read_request ? read_pointer : write_pointer;
-  assign ram_wdata = queue[queue_head];
+  assign ram_wdata = queue[0];
 
   // ---------------------------------------------------------------------------
   // Pointers and level
@@ -107,7 +120,7 @@ module rb_ctrl (
   assign level_write = ~level_request & queue_ready & ~full;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       read_pointer  <= 8'd0;
       write_pointer <= 8'd0;
       level         <= 9'd0;
@@ -130,7 +143,7 @@ module rb_ctrl (
   logic read_done;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       read_done <= 1'b0;
       rd_valid  <= 1'b0;
       credit    <= 1'b0;
@@ -150,8 +163,8 @@ module rb_ctrl (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ($isunknown(rst) || !(push && queue_count == 3'd4 && !pop));
+    if (!local_reset) begin
+      assert ($isunknown(local_reset) || !(push && queue_count == 3'd4 && !pop));
     end
   end
 
