@@ -135,18 +135,23 @@ module mst_packer (
   end
 
   logic       lookup_valid;
+  logic [7:0] lookup_valid_stream;
   logic       lookup_header;
   logic       lookup_odd;
   logic       lookup_new_table;
   logic [7:0] lookup_owner;
   logic [8:0] lookup_symbol;
 
-  // Looked-up slot
+  // Looked-up slot. Each stream gets its own copy of the valid flop, placed
+  // beside it, because one flop driving all eight streams missed the budget
+  // update by its wire.
   always_ff @(posedge clk) begin
     if (region_rst) begin
-      lookup_valid <= 1'b0;
+      lookup_valid        <= 1'b0;
+      lookup_valid_stream <= '0;
     end else begin
-      lookup_valid <= table_valid;
+      lookup_valid        <= table_valid;
+      lookup_valid_stream <= {8{table_valid}};
     end
     lookup_header    <= table_header;
     lookup_odd       <= table_odd;
@@ -196,7 +201,7 @@ module mst_packer (
       .port_run       (port_run[port]),
       .rate           (rate_used[port]),
       .pair_counted   (pair_counted),
-      .slot_valid     (lookup_valid),
+      .slot_valid     (lookup_valid_stream[port]),
       .slot_header    (lookup_header),
       .slot_new_table (lookup_new_table),
       .slot_owned     (lookup_owner[port]),
