@@ -88,6 +88,13 @@ modes     = ["shift"]
 output_ns = [0.0, 0.47]
 
 # ---------------------------------------------------------------------------
+# Mutants
+# ---------------------------------------------------------------------------
+[[mutants.keep]]
+module = "hdmi_port"
+reason = "the hardened partition has its own testbench and mutation run at its own level; at the top it stands as placed, unchanged"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]

@@ -1,0 +1,32 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of flow runs
+.. ===========================================================================
+
+==============
+Run table
+==============
+
+Every run of the flow that decided something is listed below, with a record
+of its own in this folder. Timing is at the SS corner in ``func`` with the
+specification's uncertainty and 5% derates. Before the clock tree it is
+taken with ideal clocks, so hold is only an estimate, and routing figures
+are not available yet (marked n/r).
+
+=====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
+Run    Level        Change                               Stage      WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC  Area
+=====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
+01     hdmi_port    planned 52 x 100 um outline          placement  +321.4       0            n/r         n/r       n/r  47.1% utilization
+01     hdmi_port    derived 46.764 x 88.02 um outline    placement  +334.6       0            +6.0        n/r       n/r  61.0%, 14,094 cells
+02     secunda_mst  first placement                      placement  -364.5       -6,540       n/r         n/r       n/r  45,210 cells
+03     secunda_mst  baseline placed again                placement  -205.0       -5,581.8     n/r         n/r       n/r  n/r
+03     secunda_mst  fill budget, registered reads        placement  -104.7       -439.9       +34.3       n/r       n/r  44,247 cells
+04     hdmi_port    CDC_FIFO_DEPTH 24, outline again     placement  +323.7       0            n/r         n/r       n/r  60.0%, 16,667 cells
+06     secunda_mst  pair mark, six runs of path cuts     placement  -138.5 to    -479.9 to    n/r         n/r       n/r  n/r
+                                                                    -354.3       -4,150
+07     secunda_mst  registered reads, queue shift        placement  -56.1        -239.7       +14.6       n/r       n/r  n/r
+07     secunda_mst  valid flop per stream                placement  +19.6        0            +14.6       n/r       n/r  48,079 cells
+=====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
+
+Run 05 is the first mutation run of the partition testbench and has no
+layout figures. Hold is with ideal clocks where it was reported.
