@@ -322,7 +322,7 @@ notch. The regions are listed from south to north.
 Region              Size (um)                                   Contents
 ==================  ==========================================  =====================================
 South port strip    full width x 4                              input buffers for the HDMI pins
-Partition row       8 x 52 wide, 100 high, 10 um channels       ``u_port0`` to ``u_port7``, all R0
+Partition row       8 x 49.8 wide, 94.0 high, 10 um channels    ``u_port0`` to ``u_port7``, all R0
 Bus strip           full width x 12                             write-bus repeaters, trunk spine,
                                                                 port taps and gates, ring return
 Bus band            35 over the north of the partition row      write buses on M6, no top supply vias
@@ -330,6 +330,11 @@ West leg            about 100 wide, about 2.5 x the south leg   rate buffers, pa
                                                                 link side, ring node
 Notch               rest of the bounding box                    DP transmit PHY, blocked
 ==================  ==========================================  =====================================
+
+The floorplan script derives the outline from the partition's abstract, so
+it follows the partition. At the current partition the bounding box is
+484.542 x 281.610 um, and the cell rows of the top are 9.9% utilized, since
+most of the area is partitions, SRAMs and their channels.
 
 The eight SRAMs sit at the foot of the west leg, where the buses arrive, in two
 rows of four with a 40 um logic band between the rows. The columns are
