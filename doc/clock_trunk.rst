@@ -40,9 +40,12 @@ pins, so they follow the outline.
 2 Outline
 =========
 
-The figures below come from the partition's placed abstract (46.764 x
-88.02 um) and the floorplan derivation in the Secunda-MST design
-specification, section 6. Coordinates are in microns from the die's south-west
+The figures below come from the partition's placed abstract at a crossing
+FIFO depth of 16 (46.764 x 88.02 um) and the floorplan derivation in the
+Secunda-MST design specification, section 6. The partition has since grown
+to 49.788 x 93.96 um at depth 24. The trunk script finds every site by query,
+so the sites follow the outline, and the tables of sections 2 to 4 are to be
+taken again from the current outline before the clock tree is built. Coordinates are in microns from the die's south-west
 corner.
 
 ====================================  ======================  ====================
