@@ -174,7 +174,8 @@
       "+test=port_restart",
       "+test=config_closed",
       "+test=resets",
-      "+test=leftover"
+      "+test=leftover",
+      "+test=rate_buffers"
     ]
   },
   "spec": "doc/interface.rst",

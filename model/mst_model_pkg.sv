@@ -681,6 +681,10 @@ package mst_model_pkg;
     longint      table_loads;
     longint      floor_checks;
     realtime     header_times [$];
+
+    // Data slots of each stream in the first MTP under a newly loaded table
+    longint      load_mtp;
+    int          load_data [STREAMS];
     int          trace_stream;
 
     function new();
@@ -712,6 +716,9 @@ package mst_model_pkg;
       table_loads   = 0;
       floor_checks  = 0;
       trace_stream  = -1;
+      load_mtp      = -1;
+      foreach (load_data[s])
+        load_data[s] = 0;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -864,6 +871,9 @@ package mst_model_pkg;
         table_switch  = 1'b0;
         trigger_armed = 1'b0;
         table_loads++;
+        load_mtp = mtps + 1;
+        foreach (load_data[s])
+          load_data[s] = 0;
         foreach (fraction[s]) begin
           fraction[s]   = 0;
           fill_known[s] = rate_known[s] && running[s] && streams[s].state inside {STREAM_START, STREAM_STRICT};
@@ -926,6 +936,8 @@ package mst_model_pkg;
       s       = active[index][2:0];
       is_data = slot != same_symbol(SYMBOL_SF);
       slot_rank[s]++;
+      if (is_data && mtps == load_mtp)
+        load_data[s]++;
       if (s == trace_stream)
         $display("%0.3f ns trace MTP %0d slot %2d rank %0d/%0d allowed %0d held <= %0d %s %s", $realtime, mtps, index,
                  slot_rank[s], allocated[s], allowed[s], pair_held[s], is_data ? "data " : "stuff",

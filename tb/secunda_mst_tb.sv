@@ -587,9 +587,10 @@ module secunda_mst_tb;
   endtask
 
   task automatic set_enables(logic [7:0] ports, bit link_on);
-    realtime issued = $realtime;
-    bit      closing = link_enabled && !link_on;
-    bit      opening = !link_enabled && link_on;
+    realtime  issued = $realtime;
+    bit       closing = link_enabled && !link_on;
+    bit       opening = !link_enabled && link_on;
+    bit [7:0] enabled_before = port_enabled;
 
     for (int n = 0; n < 8; n++)
       if (port_enabled[n] != ports[n]) begin
@@ -607,7 +608,7 @@ module secunda_mst_tb;
     reg_write(0, REG_LINK_CTRL, {16'h0, ports, 7'h0, link_on});
     for (int n = 0; n < 8; n++) begin
       status_event(n, 300.0);
-      if (ports[n] && link_on)
+      if (ports[n] && link_on && (opening || !enabled_before[n]))
         rates[n].restart(issued, $realtime + 100.0);
     end
   endtask
@@ -918,32 +919,36 @@ module secunda_mst_tb;
     drain_and_check(8'h00, 8'h03, 2500.0);
   endtask
 
-  // Port disabled and enabled mid-line beside its streaming partner, then
+  // Port disabled and enabled mid-line beside its streaming partners, then
   // the packer gate closed with reads in flight and opened again
   task automatic run_port_restart();
     int          counts [8] = '{default: 0};
     logic [31:0] underflows;
     logic [31:0] later;
+    longint      taken;
 
     start_source(0, short_format(30, 400, 380), 4000.0);
     start_source(1, short_format(26, 400, 380), 4000.0);
+    start_source(2, short_format(24, 400, 380), 4000.0);
     stall_percent = 20;
     power_up();
 
     counts[0] = slots_for(source[0].format, 3);
     counts[1] = slots_for(source[1].format, 3);
+    counts[2] = slots_for(source[2].format, 3);
     build_table(counts);
     write_table();
     set_override(0, line_rate(source[0].format) + 100);
     set_override(1, line_rate(source[1].format) + 100);
-    set_enables(8'h03, 1'b1);
+    set_override(2, line_rate(source[2].format) + 100);
+    set_enables(8'h07, 1'b1);
     trigger_table();
     wait_table_loaded(0);
     settle(4000.0 + 10 * 200.0 - $realtime);
 
     // Port 0 off mid-line
     wait_mid_line(0);
-    set_enables(8'h02, 1'b1);
+    set_enables(8'h06, 1'b1);
     settle(500.0);
     expect_gates();
     expect_reg(0, REG_RB_STATUS, 32'h0);
@@ -953,16 +958,17 @@ module secunda_mst_tb;
 
     // Port 0 on again mid-line
     wait_mid_line(0);
-    set_enables(8'h03, 1'b1);
+    set_enables(8'h07, 1'b1);
     settle(500.0);
     expect_gates();
     settle(3000.0);
 
-    // Packer gate closed while both streams are being read
+    // Packer gate closed while the streams are being read
     wait_mid_line(1);
-    set_enables(8'h03, 1'b0);
+    set_enables(8'h07, 1'b0);
     source[0].stop_video();
     source[1].stop_video();
+    source[2].stop_video();
     wait_link_closed();
     expect_answer(0, REG_MTP_COUNT, RING_ERROR);
     expect_answer(0, REG_ADV_CYCLES, RING_ERROR);
@@ -974,15 +980,26 @@ module secunda_mst_tb;
       mismatch($sformatf("UNDERFLOWS %0d then %0d while the packer is closed", underflows, later));
     expect_reg(0, REG_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW);
     expect_reg(0, REG_RB_STATUS + 8'd1, 32'h0, 32'hFFFF_0000);
+    expect_reg(0, REG_RB_STATUS + 8'd2, 32'h0, 32'hFFFF_0000);
+
+    // At most one underflow for each word taken, with a few for the synchronizer
+    taken = link.words;
+    reg_value(0, REG_UNDERFLOWS, underflows);
+    settle(3000.0);
+    reg_value(0, REG_UNDERFLOWS, later);
+    if (later - underflows > link.words - taken + 4)
+      mismatch($sformatf("UNDERFLOWS rose by %0d while %0d words were taken", later - underflows,
+                         link.words - taken));
     settle(500.0);
 
     // Open again: empty table until a new trigger
-    set_enables(8'h03, 1'b1);
+    set_enables(8'h07, 1'b1);
     settle(20 * MTP_NS);
     trigger_table();
     wait_table_loaded(1);
     source[0].resume_video();
     source[1].resume_video();
+    source[2].resume_video();
     settle(2000.0);
     reg_write(0, REG_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW);
     expect_reg(0, REG_IRQ_STATUS, 32'h0);
@@ -991,7 +1008,7 @@ module secunda_mst_tb;
     expect_reg(0, REG_UNDERFLOWS, underflows);
     expect_mtp_count();
 
-    drain_and_check(8'h03, 8'h00, 3000.0);
+    drain_and_check(8'h07, 8'h00, 3000.0);
     expect_reg(0, REG_RB_STATUS + 8'd1, 32'h0);
   endtask
 
@@ -1361,6 +1378,126 @@ module secunda_mst_tb;
     drain_and_check(8'h30, 8'h00, 2000.0);
   endtask
 
+
+  // Rate buffers filled with no slots, port interrupts at the top, and the
+  // first MTP of a table under a rate override
+  task automatic run_rate_buffers();
+    int          counts [8] = '{default: 0};
+    int          override = 32'h1_1800;
+    int          expected;
+    logic [31:0] pending;
+    logic [31:0] status;
+    longint      loads;
+
+    // Blanking covers the time before each first line, so no buffer fills early
+    start_source(0, short_format(32, 400, 200), 32000.0);
+    start_source(1, short_format(32, 400, 200), 32000.0);
+    start_source(3, short_format(30, 400, 300), 7000.0);
+    start_source(6, short_format(4, 300, 150), 16000.0);
+    start_source(7, short_format(24, 400, 300), 7000.0);
+    power_up();
+
+    // Ports 0 and 1 send one line only
+    fork
+      begin
+        wait (lines_started[0] > 0);
+        source[0].stop_video();
+      end
+      begin
+        wait (lines_started[1] > 0);
+        source[1].stop_video();
+      end
+    join_none
+
+    // Every buffer empty as its region starts
+    expect_reg(0, REG_UNDERFLOWS, 32'h0);
+    set_enables(8'hFF, 1'b1);
+    settle(300.0);
+    expect_gates();
+    for (int n = 0; n < 8; n++)
+      expect_reg(0, REG_RB_STATUS + 8'(n), 32'h0);
+
+    // No window has ended, so no rate is valid
+    for (int n = 0; n < 8; n++)
+      expect_reg(0, REG_RATE + 8'(n), 32'h0);
+
+    // Each port interrupt in IRQ_STATUS[7:0] and on irq. Every port has a
+    // pending node interrupt by now: lock gained, or rx_clk stopped.
+    settle(4000.0 - $realtime);
+    irq_open();
+    reg_write(0, REG_IRQ_ENABLE, 32'hFF);
+    irq_event(1'b0, 100.0);
+    for (int n = 0; n < 8; n++) begin
+      reg_value(n + 1, PORT_NODE_IRQ_STATUS, pending);
+      if (pending[3:0] == 0)
+        mismatch($sformatf("port %0d node IRQ_STATUS is %08h, expected a lock or clock event", n, pending));
+      irq_open();
+      reg_write(n + 1, PORT_NODE_IRQ_ENABLE, pending);
+      irq_event(1'b1, 200.0);
+      settle(300.0);
+      expect_reg(0, REG_IRQ_STATUS, 32'h1 << n, 32'hFF);
+      irq_open();
+      reg_write(n + 1, PORT_NODE_IRQ_ENABLE, 32'h0);
+      irq_event(1'b0, 200.0);
+      settle(300.0);
+      expect_reg(0, REG_IRQ_STATUS, 32'h0, 32'hFF);
+    end
+    reg_write(0, REG_IRQ_ENABLE, 32'h0);
+
+    // Ports 3 and 7 stop at 256 words and count every later word
+    for (int n = 3; n <= 7; n += 4) begin
+      reg_value(0, REG_RB_STATUS + 8'(n), status);
+      if (status[15:0] != 16'h0100 || status[31:16] == 0)
+        mismatch($sformatf("RB_STATUS %0d is %08h, expected level 256 and drops", n, status));
+      check_drop_rate(n);
+    end
+    check_rate(7);
+    expect_reg(0, REG_IRQ_STATUS, 32'h1 << IRQ_OVERFLOW, 32'hFFFF_FF00);
+
+    // Restart of both ports clears level and drop count
+    source[3].stop_video();
+    source[7].stop_video();
+    settle(400.0);
+    set_enables(8'h77, 1'b1);
+    settle(300.0);
+    expect_gates();
+    set_enables(8'hFF, 1'b1);
+    settle(300.0);
+    expect_reg(0, REG_RB_STATUS + 8'd3, 32'h0);
+    expect_reg(0, REG_RB_STATUS + 8'd7, 32'h0);
+    reg_write(0, REG_IRQ_STATUS, 32'h1 << IRQ_OVERFLOW);
+    expect_reg(0, REG_IRQ_STATUS, 32'h0, 32'hFFFF_FF00);
+
+    // Port 6 measured over one window
+    settle(16000.0 + 66 * 200.0 - $realtime + 500.0);
+    check_rate(6);
+    source[6].stop_video();
+
+    // Ports 0 and 1 hold one line of 105 symbols each, below the high-water mark
+    wait (lines_started[0] > 0 && lines_started[1] > 0);
+    settle(600.0);
+    counts[0] = 20;
+    counts[1] = 20;
+    build_table(counts);
+    write_table();
+    set_override(0, override);
+    set_override(1, override);
+    loads = link.table_loads;
+    trigger_table();
+    wait_table_loaded(loads);
+    settle(2 * MTP_NS);
+    expected = fill_data_slots(counts[0], 0, override);
+    for (int n = 0; n < 2; n++)
+      if (link.load_data[n] != expected)
+        mismatch($sformatf("stream %0d: %0d data slots in the first MTP of the table, expected %0d", n,
+                           link.load_data[n], expected));
+      else
+        $display("stream %0d: %0d data slots in the first MTP of the table", n, expected);
+
+    expect_quiet_registers(8'h00);
+    drain_and_check(8'h03, 8'h00, 1500.0);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1388,6 +1525,7 @@ module secunda_mst_tb;
       "config_closed": run_config_closed();
       "resets":        run_resets();
       "leftover":      run_leftover();
+      "rate_buffers":  run_rate_buffers();
       default:         mismatch($sformatf("unknown test %s", test_name));
     endcase
 
