@@ -26,7 +26,10 @@ Run    Level        Change                               Stage      WNS (ps)    
                                                                     -354.3       -4,150
 07     secunda_mst  registered reads, queue shift        placement  -56.1        -239.7       +14.6       n/r       n/r  n/r
 07     secunda_mst  valid flop per stream                placement  +19.6        0            +14.6       n/r       n/r  48,079 cells
+08     hdmi_port    FIFO read mux defined, final RTL     placement  +344.2       0            +3.6        n/r       n/r  60.0%, 16,559 cells
 =====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
 
-Run 05 is the first mutation run of the partition testbench and has no
-layout figures. Hold is with ideal clocks where it was reported.
+Runs 05 and 09 are mutation runs of the testbenches and have no layout
+figures. Run 07 was placed from the working tree that became commit
+0826a7d, and run 08 from a clean checkout of commit 83423ba. Hold is with ideal clocks
+where it was reported.

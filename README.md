@@ -19,23 +19,24 @@ levels. Clock trees, routing, GDS and a whole sign-off run are not done yet.
 ## Targets against measured results
 
 The targets of the specification and of this stage are listed below against
-what has been measured. Placed timing is at SS, 5% derates and the
+what has been measured. The layout figures come from run 07 (top, commit
+0826a7d) and run 08 (partition, commit 83423ba) in `runs/`. Placed timing is at SS, 5% derates and the
 specification's uncertainty, with ideal clocks. Figures without a run are
 not measured yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition core_clk at placement | within 47 ps of the period | +323.7 ps slack | runs 04 |
-| Top core_clk at placement | within 47 ps of the period | +19.6 ps slack, every clock met | runs 07 |
+| Partition core_clk at placement | within 47 ps of the period | +344.2 ps slack | run 08 |
+| Top core_clk at placement | within 47 ps of the period | +19.6 ps slack, every clock met | run 07 |
 | Throughput, `bench_mtp_cycles` | at most 64 | 64 | `secunda_mst:test=workload` |
 | Partition testbench | every run passes | 12 of 12 | CI, `hdmi_port` bench |
-| Top testbench | every run passes | 8 of 8 | CI, `secunda_mst` bench |
-| Partition mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | runs 05 |
-| Top mutants | 26 of 30, 14 of 20 in control | **21 of 30, 13 of 20** (misses) | CI, `secunda_mst` mutants |
-| Partition cells | estimate 22,000, bar 44,000 | 16,667 placed at depth 24 | runs 04 |
-| Top cells | estimate 16,000, plan's bar 32,000 | **38,678 at synthesis** (over the plan's bar), 48,079 placed | runs 07 |
+| Top testbench | every run passes | 9 of 9 | CI, `secunda_mst` bench |
+| Partition mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | run 05 |
+| Top mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | run 09 |
+| Partition cells | estimate 22,000, bar 44,000 | 16,559 placed at depth 24 (15,965 at synthesis) | runs 08 and 04 |
+| Top cells | estimate 16,000, plan's bar 32,000 | **38,678 at synthesis** (over the plan's bar), 48,079 placed | run 07 |
 | Partition equivalence, placed netlist | proved | proved | CI, flow |
-| SLVT share | at most 32% of cells | 0.2% partition, 1.4% top (placement) | runs 04, 07 |
+| SLVT share | at most 32% of cells | 0.1% partition, 1.4% top (placement) | runs 08 and 07 |
 | core_clk insertion and skew | 595 ps, 100 ps | not measured: no clock tree yet | |
 | rx_clk and link_clk insertion and skew | 350 ps, 80 ps | not measured | |
 | Regional gating share | at least 80% of core flops | not measured | |
@@ -54,7 +55,7 @@ Closed at this stage:
   regional gates behind their wrappers, and `CDC_FIFO_DEPTH` = 24.
 - Reference models and self-checking testbenches of both levels, written from
   the interface specification; every run passes and the mutation bars are met
-  at the partition.
+  at both levels.
 - Constraints by mode for both levels, and both levels through global
   placement on designed floorplans with core_clk met at SS (ideal clocks): the partition on its derived outline, the
   top on its L-shaped outline with the partitions, SRAM rows, bus strip and
@@ -91,6 +92,12 @@ Known weaknesses, found by the testbenches' authors or by reasoning:
 - Three partition mutants survive with no check that the specification
   supports (a deskew reset value, an equivalent lock counter bit and a
   heartbeat counter reset value); see `runs/05_partition_mutants.rst`.
+- Ten top mutants survive (`runs/09_top_mutants.rst`). Six change nothing
+  that the ports show as far as the testbench's authors could find (the
+  four-cycle gate sequencing, a pipeline count that only slows the packer,
+  the underflow toggle's reset value, the link reset in test mode). Four in
+  the payload calculator's window length and MTP count survive because the
+  rate check allows two MTPs of error, and still need a sharper test.
 - The top's placed timing moved by up to 200 ps between runs while its RTL
   changed, because its worst paths are mostly wire, and its last margin is
   small (+19.6 ps); the clock tree and its latency still come on top.
