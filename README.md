@@ -124,7 +124,9 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the sign-off command on the sources and testbenches of both levels, takes
 the partition through synthesis, floorplan, scan and global placement with
 its constraint and floorplan checks and an equivalence check of the placed
-netlist, and runs the early sign-off of both levels. `make place-secunda_mst`
+netlist, runs the four-state reset check of both levels with its failing
+case, and runs the early sign-off of both levels. On a clean checkout of
+commit 1815d09 it passed in 11.4 minutes on 15 cores. `make place-secunda_mst`
 places the top. The tools each step uses are listed in `tools/README.rst`.
 
 The project needs the installed `signoff` command (sign-off, version 1.6d),
