@@ -74,3 +74,6 @@ define four_state_run
 $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -5 $(3); exit 1; }
 grep -q "XCHECK PASS" $(3) || { tail -5 $(3); exit 1; }
 endef
+
+# Scan shift run: the check's script fills in {files} and {top}
+SCAN_SIM = $(SIM_EXE) sim -f {files} --top {top} --seed 1
