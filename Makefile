@@ -11,7 +11,7 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := ci-flow
 
 BUILD           ?= build
-NUM_CORES       ?= 4
+NUM_CORES       ?= 8
 PYTHON          ?= python3
 FLOW_HOME       ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR ?= /opt/signoff
@@ -77,7 +77,10 @@ $(1)_SDC          ?= constraints/$(1)_func.sdc
 $(1)_SDC_SHIFT    ?= constraints/$(1)_shift.sdc
 $(1)_CONFIG       ?= flow/$(1)/config.mk
 $(1)_TARGETS      ?= flow/$(1)/floorplan_targets.tcl
-$(1)_LAYOUT_FILES ?= $$(filter-out $$($(1)_TARGETS) $$($(1)_CONFIG),$$(wildcard flow/$(1)/*))
+$(1)_CLOCK_FILES  ?= $$(wildcard flow/$(1)/clock*)
+$(1)_ROUTE_FILES  ?= $$(wildcard flow/$(1)/route*)
+$(1)_LAYOUT_FILES ?= $$(filter-out $$($(1)_TARGETS) $$($(1)_CONFIG) $$($(1)_CLOCK_FILES) $$($(1)_ROUTE_FILES), \
+                       $$(wildcard flow/$(1)/*))
 $(1)_SCAN_OUT     ?= scan_out
 $(1)_SCAN_EN      ?= scan_en
 $(1)_BLACKBOXES   ?=
@@ -113,9 +116,14 @@ endef
 # top's netlist is unchanged.
 sdc_files    = $(wildcard constraints/$(1)_*.sdc) constraints/common_margins.sdc
 views        = $($(1)_LEFS) $($(1)_LIBS_SS)
-layout_files = $($(1)_CONFIG) $($(1)_LAYOUT_FILES) $(LAYOUT_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
+layout_files = $($(1)_CONFIG) $($(1)_LAYOUT_FILES) $($(1)_HOOKS) $(LAYOUT_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
 level_lefs   = $(TECH_LEF) $(CELL_LEFS) $($(1)_LEFS)
-LAYOUT_HOOKS = flow/scan_trace.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/export_stage.tcl
+LAYOUT_HOOKS = flow/scan_trace.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/export_stage.tcl \
+               flow/wire_rc.tcl
+clock_files  = $($(1)_CLOCK_FILES) $($(1)_HOOKS) $(CLOCK_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
+route_files  = $($(1)_ROUTE_FILES) $(ROUTE_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
+CLOCK_HOOKS  = flow/post_cts.tcl
+ROUTE_HOOKS  =
 results      = $(abspath $(BUILD)/$(1)/orfs/results/asap7/$(1)/base)
 logs         = $(BUILD)/$(1)/logs
 
@@ -183,6 +191,49 @@ $(BUILD)/%/place.def: $(BUILD)/%/stamps/place.sha
 	  || { tail -30 $(call logs,$*)/place.log; exit 1; }
 	grep -E "^scan stitch" $(call logs,$*)/place.log || true
 	$(call export_stage,$*,3_place.odb,$@,$(BUILD)/$*/place.v,$(BUILD)/$*/place_check.v)
+
+# ---------------------------------------------------------------------------
+# Clock tree: tree, constraints again, timing repair
+# ---------------------------------------------------------------------------
+cts-%: $(BUILD)/%/cts.def ;
+
+$(BUILD)/%/stamps/cts.sha: $(BUILD)/%/place.def FORCE
+	$(call write_stamp,$@,$< $(call clock_files,$*),$(DONT_USE) $(NUM_CORES) $(FLOW_HOME))
+
+$(BUILD)/%/cts.def: $(BUILD)/%/stamps/cts.sha
+	@echo "cts-$*: log in $(call logs,$*)/cts.log"
+	$(call stock_flow,$*,do-cts) > $(call logs,$*)/cts.log 2>&1 \
+	  || { tail -30 $(call logs,$*)/cts.log; exit 1; }
+	$(call export_stage,$*,4_cts.odb,$@)
+
+# ---------------------------------------------------------------------------
+# Routing: global route with repair, detailed route, fillers
+# ---------------------------------------------------------------------------
+route-%: $(BUILD)/%/route.def ;
+
+$(BUILD)/%/stamps/route.sha: $(BUILD)/%/cts.def FORCE
+	$(call write_stamp,$@,$< $(call route_files,$*),$(DONT_USE) $(NUM_CORES) $(FLOW_HOME))
+
+$(BUILD)/%/route.def: $(BUILD)/%/stamps/route.sha
+	@echo "route-$*: log in $(call logs,$*)/route.log"
+	$(call stock_flow,$*,do-route) > $(call logs,$*)/route.log 2>&1 \
+	  || { tail -30 $(call logs,$*)/route.log; exit 1; }
+	$(call export_stage,$*,5_route.odb,$@)
+
+# ---------------------------------------------------------------------------
+# Final: database, DEF, netlist and parasitics, then the merged GDS
+# ---------------------------------------------------------------------------
+final-%: $(BUILD)/%/final.gds ;
+
+$(BUILD)/%/stamps/final.sha: $(BUILD)/%/route.def FORCE
+	$(call write_stamp,$@,$< $($*_GDS_FILES),$(FLOW_HOME))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/stamps/final.sha
+	@echo "final-$*: log in $(call logs,$*)/final.log"
+	$(call stock_flow,$*,do-finish do-gds) > $(call logs,$*)/final.log 2>&1 \
+	  || { tail -30 $(call logs,$*)/final.log; exit 1; }
+	for kind in def v spef; do cp $(call results,$*)/6_final.$$kind $(BUILD)/$*/final.$$kind; done
+	cp $(call results,$*)/6_final.gds $@
 
 # ---------------------------------------------------------------------------
 # Placed timing at SS, functional mode
@@ -275,14 +326,14 @@ $(BUILD)/%/place.png: $(BUILD)/%/stamps/picture.sha
 	  > $(call logs,$*)/picture.log 2>&1 || { tail -20 $(call logs,$*)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
-# Abstract of a placed level: LEF and one Liberty view per corner
+# Abstract of a routed level: LEF and one Liberty view per corner
 # ---------------------------------------------------------------------------
 # Each corner is written in a session of its own, from constraints without
 # driving cells, which would otherwise be counted into every arc.
 abstract-%: $(BUILD)/%/abstract/done ;
 
-$(BUILD)/%/stamps/abstract.sha: $(BUILD)/%/place.def FORCE
-	$(call write_stamp,$@,$< flow/write_abstract.tcl $(call sdc_files,$*) \
+$(BUILD)/%/stamps/abstract.sha: $(BUILD)/%/final.gds FORCE
+	$(call write_stamp,$@,$< $(BUILD)/$*/final.spef flow/write_abstract.tcl $(call sdc_files,$*) \
 	  $($*_LIBS_SS) $($*_LIBS_TT) $($*_LIBS_FF),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
 
 $(BUILD)/%/abstract/done: $(BUILD)/%/stamps/abstract.sha
@@ -296,10 +347,10 @@ $(BUILD)/%/abstract/done: $(BUILD)/%/stamps/abstract.sha
 	touch $@
 
 # $(call write_view,LEVEL,CORNER,LIBS)
-write_view = ABSTRACT_ODB=$(call results,$(1))/3_place.odb \
+write_view = ABSTRACT_ODB=$(call results,$(1))/6_final.odb ABSTRACT_SPEF=$(BUILD)/$(1)/final.spef \
   ABSTRACT_SDC=$(BUILD)/$(1)/abstract/sdc/$(notdir $($(1)_SDC)) \
   ABSTRACT_LIBS='$(3) $($(1)_LIBS_$(2))' ABSTRACT_CORNER=$(2) ABSTRACT_NAME=$($(1)_TOP) \
-  ABSTRACT_DIR=$(BUILD)/$(1)/abstract ABSTRACT_WIRE_RC=$(WIRE_RC) \
+  ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
   $(PNR_RUN) flow/write_abstract.tcl > $(call logs,$(1))/abstract_$(2).log 2>&1 \
   || { tail -20 $(call logs,$(1))/abstract_$(2).log; exit 1; }
 
@@ -337,6 +388,27 @@ test-xcheck: FORCE
 	fi
 
 # ---------------------------------------------------------------------------
+# Scan shift simulation through every chain of a routed level
+# ---------------------------------------------------------------------------
+scan_run = SCAN_SIM='$(SCAN_SIM)' BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/scan_shift.py
+
+scan-%: $(BUILD)/%/final.gds FORCE
+	$(scan_run) $* $(BUILD)/$*/final.v $($*_SCAN_ARGS) | tee $(BUILD)/$*/reports/scan_shift.txt
+
+# The check must fail on every spoiled copy of the partition's netlist.
+test-scan: $(BUILD)/hdmi_port/final.gds FORCE
+	@mkdir -p $(BUILD)/scan
+	@for case in tests/cases/scan_*.case; do \
+	  name=$$(basename $$case .case); log=$(BUILD)/scan/$$name.log; \
+	  if $(scan_run) hdmi_port $(BUILD)/hdmi_port/final.v --case $$case --out $(BUILD)/scan/$$name > $$log 2>&1; then \
+	    echo "test-scan: $$name passed"; exit 1; \
+	  fi; \
+	  grep -qE "$$(sed -n 's/^# fails: //p' $$case)" $$log \
+	    || { echo "test-scan: $$name failed otherwise"; tail -3 $$log; exit 1; }; \
+	  echo "test-scan: $$name fails as it should: $$(grep -m1 -E 'FAIL \(|^scan_shift:' $$log)"; \
+	done
+
+# ---------------------------------------------------------------------------
 # CI: sources and benches, the partition's flow, early sign-off of each level
 # ---------------------------------------------------------------------------
 SIGNOFF      ?= signoff
@@ -357,5 +429,5 @@ ci-early: place-hdmi_port synth-secunda_mst
 	$(SIGNOFF) run signoff/secunda_mst.toml --early $(BUILD)/secunda_mst/synth/netlist.v \
 	  --out $(BUILD)/signoff/early_secunda_mst
 
-.PHONY: ci ci-function ci-early ci-flow test-xcheck FORCE
+.PHONY: ci ci-function ci-early ci-flow test-xcheck test-scan FORCE
 FORCE:

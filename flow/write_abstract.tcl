@@ -8,8 +8,8 @@ foreach lib $::env(ABSTRACT_LIBS) {
 }
 read_db $::env(ABSTRACT_ODB)
 read_sdc $::env(ABSTRACT_SDC)
-source $::env(ABSTRACT_WIRE_RC)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(ABSTRACT_SPEF)
 
 set name   $::env(ABSTRACT_NAME)
 set corner [string tolower $::env(ABSTRACT_CORNER)]

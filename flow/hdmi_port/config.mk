@@ -17,6 +17,19 @@ export SDC_FILE      = $(FLOW_DIR)/../constraints/hdmi_port_func.sdc
 export CORNER        = WC
 export ASAP7_USE_VT  = LVT SLVT
 
+# Repairs see both corners: setup at SS, hold at FF as well.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Hold inside the partition reads a few ps worse in flat timing at the top,
+# so repair leaves 15 ps in hand.
+export HOLD_SLACK_MARGIN = 15
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+export CLOCK_WIRE_LAYERS     = M5
+export SKIP_REPORT_METRICS   = 1
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
@@ -49,3 +62,9 @@ export SCAN_SYNC_FIRST  = *.meta*
 # Placement
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY = 0.68
+
+# ---------------------------------------------------------------------------
+# Clock tree and routing
+# ---------------------------------------------------------------------------
+include $(FLOW_DIR)/hdmi_port/clock.mk
+include $(FLOW_DIR)/hdmi_port/route.mk

@@ -19,6 +19,22 @@ export CORNER          = WC
 export ASAP7_USE_VT    = LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_VIEWS)/hdmi_port.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_VIEWS)/hdmi_port_ss.lib
+export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/../final.gds
+
+# The SRAM model has a LEF and Liberty but no layout.
+export GDS_ALLOW_EMPTY = fakeram_256x64
+
+# Repairs see both corners, each with the partition's view of that corner.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PARTITION_VIEWS)/hdmi_port_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PARTITION_VIEWS)/hdmi_port_ff.lib
+export HOLD_SLACK_MARGIN = 10
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+export CLOCK_WIRE_LAYERS     = M6 M7
+export SKIP_REPORT_METRICS   = 1
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -62,3 +78,9 @@ export SCAN_SYNC_FIRST  = *.meta*
 # The regional gates and their enable flops are fixed at their trunk taps
 # before the first placement.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/top_trunk.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree and routing
+# ---------------------------------------------------------------------------
+include $(FLOW_DIR)/secunda_mst/clock.mk
+-include $(FLOW_DIR)/secunda_mst/route.mk

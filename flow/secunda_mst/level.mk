@@ -25,3 +25,10 @@ secunda_mst_EXTRA_INPUTS := $(PARTITION_ABSTRACT)/hdmi_port.lef $(PARTITION_ABST
 .PHONY: hdmi_port-views
 hdmi_port-views:
 	$(MAKE) --no-print-directory abstract-hdmi_port
+
+secunda_mst_GDS_FILES := $(BUILD)/hdmi_port/final.gds
+
+# The trunk script fixes the gates at placement and builds the trunk ahead
+# of the tree, so it is an input of both stages.
+secunda_mst_HOOKS := flow/top_trunk.tcl
+secunda_mst_SCAN_ARGS := --macro $(BUILD)/hdmi_port/final.v --model model/fakeram_256x64.sv
