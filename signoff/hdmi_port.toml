@@ -112,5 +112,5 @@ reason = "bridge answer held while the node's synchronized acknowledge is open"
 
 [[crossing]]
 scheme = "other"
-from   = ["rx_rst_n", "ring_rst_n"]
+from   = ["rx_rst_n"]
 reason = "reset assertion: the synchronizer clears at once so that a reset works with its clock stopped, and the registers behind it take the reset at their next edge; one left unsettled by that edge is reset again a cycle later, since the reset holds for two cycles after release"
