@@ -168,8 +168,9 @@ if {![info exists ::env(TOP_TRUNK_BUFFERS)] || !$::env(TOP_TRUNK_BUFFERS)} {
   return
 }
 
-set trunk_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set tap_cell   [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# Trunk and tap buffers are SLVT, which takes about 40 ps off the taps.
+set trunk_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set tap_cell   [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 
 # Port taps west to east, and the split points of the spine between them:
 # each tap is 3.5 tap pitches of wire from the split, whichever it is.
@@ -217,7 +218,7 @@ foreach tap $port_taps {
 # taps come as late as the port taps, and then runs north on M7 between the
 # SRAM pairs to the middle of the logic band. The last pad is stronger
 # because it drives that run.
-set pad_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set pad_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
 set driver clk_trunk_root
 set pad 0
 foreach cell $pad_cells {

@@ -1,0 +1,7 @@
+# ===========================================================================
+# clock_regions.tcl
+# Region balance, then the repair behind the tree
+# ===========================================================================
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] .. post_cts.tcl]
