@@ -123,7 +123,7 @@ LAYOUT_HOOKS = flow/scan_trace.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/
 clock_files  = $($(1)_CLOCK_FILES) $($(1)_HOOKS) $(CLOCK_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
 route_files  = $($(1)_ROUTE_FILES) $(ROUTE_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
 CLOCK_HOOKS  = flow/post_cts.tcl
-ROUTE_HOOKS  =
+ROUTE_HOOKS  = flow/route_finish.tcl
 results      = $(abspath $(BUILD)/$(1)/orfs/results/asap7/$(1)/base)
 logs         = $(BUILD)/$(1)/logs
 
@@ -355,6 +355,28 @@ write_view = ABSTRACT_ODB=$(call results,$(1))/6_final.odb ABSTRACT_SPEF=$(BUILD
   || { tail -20 $(call logs,$(1))/abstract_$(2).log; exit 1; }
 
 # ---------------------------------------------------------------------------
+# Hand-off views of a routed level
+# ---------------------------------------------------------------------------
+# GDS, abstract LEF, Liberty at each corner, netlist, parasitics, and the
+# constraints of each mode with the port budgets as numbers.
+handoff-%: $(BUILD)/%/handoff/done ;
+
+$(BUILD)/%/handoff/done: $(BUILD)/%/abstract/done flow/write_handoff_sdc.tcl
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
+	cp $(BUILD)/$*/final.gds $(dir $@)$($*_TOP).gds
+	cp $(BUILD)/$*/final.v $(dir $@)$($*_TOP).v
+	cp $(BUILD)/$*/final.spef $(dir $@)$($*_TOP).spef
+	cp $(BUILD)/$*/abstract/*.lef $(BUILD)/$*/abstract/*.lib $(dir $@)
+	for mode_sdc in $($*_SDC) $($*_SDC_SHIFT); do \
+	  HANDOFF_ODB=$(call results,$*)/6_final.odb HANDOFF_SPEF=$(BUILD)/$*/final.spef \
+	    HANDOFF_LIBS='$(LIBS_SS) $($*_LIBS_SS)' HANDOFF_MODE_SDC=$$mode_sdc \
+	    HANDOFF_OUT=$(dir $@)$$(basename $$mode_sdc) \
+	    $(PNR_RUN) flow/write_handoff_sdc.tcl > $(call logs,$*)/handoff_$$(basename $$mode_sdc .sdc).log 2>&1 \
+	    || { tail -20 $(call logs,$*)/handoff_$$(basename $$mode_sdc .sdc).log; exit 1; }; \
+	done
+	touch $@
+
+# ---------------------------------------------------------------------------
 # CI: the partition through placement
 # ---------------------------------------------------------------------------
 ci-flow: equiv-hdmi_port check-hdmi_port test-check-floorplan-hdmi_port
@@ -413,7 +435,7 @@ test-scan: $(BUILD)/hdmi_port/final.gds FORCE
 # ---------------------------------------------------------------------------
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_FUNCTION  ?= lock,design,bench,mutants
+CI_FUNCTION  ?= lock,design,bench,mutants,coverage
 
 ci: ci-function xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early
 

@@ -14,13 +14,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Bus band
 # ---------------------------------------------------------------------------
-# The write buses run on M6 over the north of the partition row. An M6
-# keep-out there while the grid is built stops supply vias from landing in
-# it, and pdn_band.tcl takes it away again once the grid stands.
+# The write buses run on M6 over the north of the partition row and along
+# the bus strip. An M6 keep-out over both while the grid is built stops
+# supply vias from landing there, and pdn_band.tcl takes it away again once
+# the grid stands. Cells in the strip are fed by the M5 straps.
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
-  {*}[lmap value [list $core_margin $band_bottom [expr {$die_width - $core_margin}] $strip_bottom] {
+  {*}[lmap value [list $core_margin $band_bottom [expr {$die_width - $core_margin}] $south_core_top] {
     expr {round($value * $micron)} }]
 
 # ---------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 
-set band_top [expr {round($strip_bottom * $micron)}]
+set band_top [expr {round($south_core_top * $micron)}]
 set band_low [expr {round($band_bottom * $micron)}]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]

@@ -73,18 +73,21 @@ spread_pins $upper_west M4 0 [expr {$packer_bottom + 2.0}] 0 [expr {$die_height 
 # Notch, west edge: DP transmit PHY
 # ---------------------------------------------------------------------------
 # The placer's snapping moves a pin to the outer die edge, so pins on this
-# inner edge are put on M4 tracks here and kept just inside the west leg.
+# inner edge are put on M4 tracks here. They stand 0.1 um inside the west
+# leg, because the router takes the outside of the die as metal, and an M4
+# line end that touches it breaks the end-of-line spacing rule.
 set link_pins [concat link_clk link_rst_n dp_ready [port_names {dp_data[*]}]]
 set track_pitch  0.048
 set track_offset 0.012
 set pin_length   0.084
+set edge_gap     0.1
 set low  [expr {$packer_bottom + 2.0}]
 set high [expr {$die_height - 2.0}]
 set index 0
 foreach name $link_pins {
   set y [expr {$low + ($index + 0.5) / [llength $link_pins] * ($high - $low)}]
   set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
-  place_pin -pin_name $name -layer M4 -location [list [expr {$leg_width - 0.5 * $pin_length}] $y] \
+  place_pin -pin_name $name -layer M4 -location [list [expr {$leg_width - $edge_gap - 0.5 * $pin_length}] $y] \
     -pin_size [list $pin_length 0.024]
   incr index
 }

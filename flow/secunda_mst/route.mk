@@ -1,0 +1,7 @@
+# ===========================================================================
+# route.mk
+# Routing settings of the top level
+# ===========================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/secunda_mst/route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl
