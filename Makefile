@@ -79,7 +79,9 @@ $(1)_CONFIG       ?= flow/$(1)/config.mk
 $(1)_TARGETS      ?= flow/$(1)/floorplan_targets.tcl
 $(1)_CLOCK_FILES  ?= $$(wildcard flow/$(1)/clock*)
 $(1)_ROUTE_FILES  ?= $$(wildcard flow/$(1)/route*)
-$(1)_LAYOUT_FILES ?= $$(filter-out $$($(1)_TARGETS) $$($(1)_CONFIG) $$($(1)_CLOCK_FILES) $$($(1)_ROUTE_FILES), \
+$(1)_FINAL_FILES  ?= $$(wildcard flow/$(1)/final*)
+$(1)_LAYOUT_FILES ?= $$(filter-out $$($(1)_TARGETS) $$($(1)_CONFIG) $$($(1)_CLOCK_FILES) $$($(1)_ROUTE_FILES) \
+                       $$($(1)_FINAL_FILES), \
                        $$(wildcard flow/$(1)/*))
 $(1)_SCAN_OUT     ?= scan_out
 $(1)_SCAN_EN      ?= scan_en
@@ -226,7 +228,7 @@ $(BUILD)/%/route.def: $(BUILD)/%/stamps/route.sha
 final-%: $(BUILD)/%/final.gds ;
 
 $(BUILD)/%/stamps/final.sha: $(BUILD)/%/route.def FORCE
-	$(call write_stamp,$@,$< $($*_GDS_FILES),$(FLOW_HOME))
+	$(call write_stamp,$@,$< $($*_GDS_FILES) $($*_FINAL_FILES),$(FLOW_HOME))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/stamps/final.sha
 	@echo "final-$*: log in $(call logs,$*)/final.log"
@@ -313,17 +315,17 @@ $(BUILD)/%/equivalence/result.txt: $(BUILD)/%/stamps/equivalence.sha
 	$(call equivalence_run,$*,$(BUILD)/$*/place_check.v,$(BUILD)/$*/equivalence)
 
 # ---------------------------------------------------------------------------
-# Picture of the placed layout
+# Picture of the routed layout
 # ---------------------------------------------------------------------------
-picture-%: $(BUILD)/%/place.png ;
+picture-%: $(BUILD)/%/final.png ;
 
-$(BUILD)/%/stamps/picture.sha: $(BUILD)/%/place.def FORCE
-	$(call write_stamp,$@,$< $($*_PICTURE) $($*_LEFS),$(CELL_LEFS))
+$(BUILD)/%/stamps/picture.sha: $(BUILD)/%/final.gds FORCE
+	$(call write_stamp,$@,$(BUILD)/$*/final.def $($*_PICTURE) $($*_LEFS),$(CELL_LEFS))
 
-$(BUILD)/%/place.png: $(BUILD)/%/stamps/picture.sha
-	PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_LEFS='$(call level_lefs,$*)' PICTURE_PNG=$@ \
+$(BUILD)/%/final.png: $(BUILD)/%/stamps/picture.sha
+	PICTURE_DEF=$(BUILD)/$*/final.def PICTURE_LEFS='$(call level_lefs,$*)' PICTURE_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $($*_PICTURE) \
-	  > $(call logs,$*)/picture.log 2>&1 || { tail -20 $(call logs,$*)/picture.log; exit 1; }
+  > $(call logs,$*)/picture.log 2>&1 || { tail -20 $(call logs,$*)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Abstract of a routed level: LEF and one Liberty view per corner

@@ -247,16 +247,18 @@ foreach iterm [$clock_net getITerms] {
     lappend sinks $iterm
   }
 }
+# Each net takes its driver's name with _out, since a netlist cannot hold a
+# cell and a wire of the same name.
 foreach {name driver x y master} $plan {
   set inst [odb::dbInst_create $block $master $name]
   fix_at $block $inst [free_site $block $master $x $y]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   if {$driver eq "port"} {
     [$inst findITerm A] connect $clock_net
   } else {
-    [$inst findITerm A] connect [$block findNet $driver]
+    [$inst findITerm A] connect [$block findNet ${driver}_out]
   }
 }
 
@@ -279,7 +281,7 @@ foreach iterm $sinks {
     }
   }
   $iterm disconnect
-  $iterm connect [$block findNet $driver]
+  $iterm connect [$block findNet ${driver}_out]
 }
 
 # ---------------------------------------------------------------------------
@@ -290,8 +292,8 @@ foreach iterm $sinks {
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach {name driver x y master} $plan {
   if {[string match clk_trunk_* $name]} {
-    assign_ndr -ndr clock_trunk -net $name
-    set_net_routing -layers M6-M7 [get_nets $name]
+    assign_ndr -ndr clock_trunk -net ${name}_out
+    set_net_routing -layers M6-M7 [get_nets ${name}_out]
   }
 }
 set_wire_rc -clock -layers {M6 M7}

@@ -92,7 +92,7 @@ dict for {name root} $roots {
     set label clk_pad_$count\_[string map {. _} $name]
     unset_dont_touch [get_cells $name]
     insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin] -location $location \
-      -buffer_name $label -net_name $label
+      -buffer_name $label -net_name ${label}_out
     set_dont_touch [get_cells $name]
     estimate_parasitics -placement
     set latest [region_latest $roots $name $partition_tree]

@@ -25,6 +25,21 @@ odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
     expr {round($value * $micron)} }]
 
 # ---------------------------------------------------------------------------
+# Port strip
+# ---------------------------------------------------------------------------
+# The HDMI pins of a partition are on M5 at its south edge, and an M5 strap
+# under one of them forced its net over M6 around the strap, where it
+# shorted with its neighbour. No strap is drawn in the port strip under a
+# partition, and the rows there take their supply from the straps in the
+# channels between partitions.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach x $partition_x {
+  odb::dbObstruction_create $block $m5 \
+    {*}[lmap value [list $x $core_margin [expr {$x + $partition_width}] $partition_y] {
+      expr {round($value * $micron)} }]
+}
+
+# ---------------------------------------------------------------------------
 # Standard cells
 # ---------------------------------------------------------------------------
 # Rails on M1 and M2, M5 straps that also cross the SRAMs' M4 stripes, and

@@ -1,6 +1,6 @@
 # ===========================================================================
 # pdn_band.tcl
-# Reopen the bus band to signal routing
+# Reopen the bus band and port strip to routing
 # ===========================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -8,9 +8,14 @@ set block [ord::get_db_block]
 
 set band_top [expr {round($south_core_top * $micron)}]
 set band_low [expr {round($band_bottom * $micron)}]
+set strip_low [expr {round($core_margin * $micron)}]
+set strip_top [expr {round($partition_y * $micron)}]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M6" && [$box yMin] == $band_low && [$box yMax] == $band_top} {
+  set layer [[$box getTechLayer] getName]
+  if {$layer eq "M6" && [$box yMin] == $band_low && [$box yMax] == $band_top} {
+    odb::dbObstruction_destroy $obstruction
+  } elseif {$layer eq "M5" && [$box yMin] == $strip_low && [$box yMax] == $strip_top} {
     odb::dbObstruction_destroy $obstruction
   }
 }
