@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ===========================================================================
 
-include = "signoff/secunda_mst.limits.toml"
+include = ["signoff/secunda_mst.limits.toml", "signoff/secunda_mst.bumps.toml"]
 design  = "designs/secunda_mst.json"
 
 # ---------------------------------------------------------------------------
