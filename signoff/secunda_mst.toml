@@ -42,6 +42,8 @@ sdc  = ["constraints/secunda_mst_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port drivers and loads, scan budgets, shift-mode budgets of the func ports
 # ---------------------------------------------------------------------------
+# The PHY ports keep their functional delays in shift, taken against the
+# clock pin as the specification gives them.
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
@@ -56,16 +58,19 @@ output_pct = [0, 30]
 name     = "hdmi*"
 modes    = ["shift"]
 input_ns = [1.5, 1.5]
+against  = "pin"
 
 [[timing.port]]
 name     = "dp_ready"
 modes    = ["shift"]
 input_ns = [1.1, 1.1]
+against  = "pin"
 
 [[timing.port]]
 name      = "dp_data*"
 modes     = ["shift"]
 output_ns = [0.0, 1.1]
+against   = "pin"
 
 [[timing.port]]
 name     = "ring_in*"
@@ -102,3 +107,59 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_packer.u_out_fifo.u_fifo.write_gray", "u_packer.u_out_fifo.u_fifo.write_flag",
+          "u_packer.u_out_fifo.u_fifo.write_ack", "u_packer.u_out_fifo.u_fifo.read_gray",
+          "u_packer.u_out_fifo.u_fifo.read_flag", "u_packer.u_out_fifo.u_fifo.read_ack",
+          "u_packer.u_link_side.underflow_toggle", "u_ring_node.br_req", "u_core_bridge.br_ack",
+          "u_port*.rate_mark", "u_port*.status_irq", "u_port*.status_locked"]
+reason = "two-flop synchronizers: the output FIFO's Gray pointers and handshakes, the underflow toggle, the ring bridge's request and acknowledge, each partition's rate toggle and status"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage"]
+reason = "core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["link_rst_n"]
+to     = ["u_link_reset.stage"]
+reason = "link_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage"]
+reason = "ring_clk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n*", "ring_rst_n"]
+to     = ["u_port*.rx_rst_n", "u_port*.ring_rst_n"]
+reason = "raw resets passed to each partition, whose own reset synchronizers take them; signed off at the partition's level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_packer.u_out_fifo.u_fifo.entry"]
+reason = "output FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.br_addr", "u_ring_node.br_write", "u_ring_node.br_wdata"]
+reason = "ring request held while the bridge's synchronized request is open"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_bridge.br_rdata", "u_core_bridge.br_err"]
+reason = "bridge answer held while the node's synchronized acknowledge is open"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_port*.rate_symbols", "u_port*.rate_first"]
+reason = "rate report held by the partition and sampled behind its synchronized rate toggle"

@@ -14,14 +14,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Bus band
 # ---------------------------------------------------------------------------
-# The write buses run on M6 over the north of the partition row and along
-# the bus strip. An M6 keep-out over both while the grid is built stops
-# supply vias from landing there, and pdn_band.tcl takes it away again once
-# the grid stands. Cells in the strip are fed by the M5 straps.
+# The write buses run on M6 over the north of the partition row. An M6
+# keep-out there while the grid is built stops supply vias from landing in
+# it, and pdn_band.tcl takes it away again once the grid stands. The strip
+# itself keeps its vias: without them its cells hang on the M2 rails alone,
+# which dropped 23% at the top's first sign-off.
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
-  {*}[lmap value [list $core_margin $band_bottom [expr {$die_width - $core_margin}] $south_core_top] {
+  {*}[lmap value [list $core_margin $band_bottom [expr {$die_width - $core_margin}] $strip_bottom] {
     expr {round($value * $micron)} }]
 
 # ---------------------------------------------------------------------------
@@ -37,6 +38,42 @@ foreach x $partition_x {
   odb::dbObstruction_create $block $m5 \
     {*}[lmap value [list $x $core_margin [expr {$x + $partition_width}] $partition_y] {
       expr {round($value * $micron)} }]
+}
+
+# ---------------------------------------------------------------------------
+# North pins of the partitions
+# ---------------------------------------------------------------------------
+# The same happened on M6 over the densest group of north pins, where a
+# strap came down onto the partition's edge. Over each group of north pins
+# the straps stop one row height short of the edge, so the pins are reached
+# on M5 from the strip.
+set north_reach 1.08
+set groups {}
+foreach mterm [$partition_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box yMax] == [$partition_master getHeight]} {
+        lappend groups [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set merged {}
+foreach group [lsort -integer -index 0 $groups] {
+  lassign $group low high
+  if {[llength $merged] && $low - [lindex $merged end 1] < $micron} {
+    lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+  } else {
+    lappend merged [list $low $high]
+  }
+}
+foreach x $partition_x {
+  foreach group $merged {
+    lassign $group low high
+    odb::dbObstruction_create $block $m5 \
+      [expr {round($x * $micron) + $low - round(0.3 * $micron)}] [expr {round($strip_bottom * $micron)}] \
+      [expr {round($x * $micron) + $high + round(0.3 * $micron)}] [expr {round(($strip_bottom + $north_reach) * $micron)}]
+  }
 }
 
 # ---------------------------------------------------------------------------
