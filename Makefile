@@ -125,7 +125,7 @@ LAYOUT_HOOKS = flow/scan_trace.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/
 clock_files  = $($(1)_CLOCK_FILES) $($(1)_HOOKS) $(CLOCK_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
 route_files  = $($(1)_ROUTE_FILES) $(ROUTE_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
 CLOCK_HOOKS  = flow/post_cts.tcl
-ROUTE_HOOKS  = flow/route_finish.tcl
+ROUTE_HOOKS  = flow/route_finish.tcl flow/route_eco.tcl
 results      = $(abspath $(BUILD)/$(1)/orfs/results/asap7/$(1)/base)
 logs         = $(BUILD)/$(1)/logs
 
@@ -433,6 +433,69 @@ test-scan: $(BUILD)/hdmi_port/final.gds FORCE
 	done
 
 # ---------------------------------------------------------------------------
+# Flat timing of the whole block, and the figures drawn from it
+# ---------------------------------------------------------------------------
+FLAT_ENV = FLAT_LIBS_SS='$(LIBS_SS)' FLAT_LIBS_FF='$(LIBS_FF)' FLAT_SRAM_LIB=$(LIB_DIR)/fakeram_256x64.lib
+
+# The copies' own crossings are bounded as the partition's constraints bound
+# them, since the top's constraints reach only the crossings that leave them.
+flat-timing:
+	$(FLAT_ENV) $(PYTHON) tests/flat/flat_timing.py --build $(BUILD) --extra-sdc tests/flat/partition_crossings.sdc
+
+clock-table:
+	$(PYTHON) tests/flat/clock_table.py --build $(BUILD)
+
+shares:
+	$(FLAT_ENV) $(PYTHON) tests/flat/shares.py --build $(BUILD)
+
+# Each check must fail on its case, for the reason the case gives: setup
+# uncertainty on the partition alone, limits that no tree meets, and the
+# packer gate bypassed in a copy of the top netlist.
+test-flat:
+	@mkdir -p $(BUILD)/flat/cases
+	@$(FLAT_ENV) $(PYTHON) tests/flat/flat_timing.py --build $(BUILD) --level hdmi_port --modes func --corners SS \
+	  --extra-sdc tests/cases/flat_timing_uncertainty.sdc --out $(BUILD)/flat/cases/timing \
+	  > $(BUILD)/flat/cases/timing.log || true
+	@grep -q "setup wns -" $(BUILD)/flat/cases/timing.log \
+	  || { echo "test-flat: flat timing did not fail on setup"; tail -3 $(BUILD)/flat/cases/timing.log; exit 1; }
+	@echo "test-flat: $$(grep -m1 'setup wns -' $(BUILD)/flat/cases/timing.log)"
+	@$(PYTHON) tests/flat/clock_table.py --build $(BUILD) --limits tests/cases/flat_clock_tight.txt \
+	  --doc $(BUILD)/flat/cases/clock_table.rst --text $(BUILD)/flat/cases/clock_table.txt \
+	  > $(BUILD)/flat/cases/clock_table.log || true
+	@grep -q "core_clk insertion .* against" $(BUILD)/flat/cases/clock_table.log \
+	  || { echo "test-flat: the clock table did not fail on its limits"; tail -3 $(BUILD)/flat/cases/clock_table.log; exit 1; }
+	@echo "test-flat: $$(grep -m1 'core_clk insertion .* against' $(BUILD)/flat/cases/clock_table.log)"
+	@$(PYTHON) tests/cases/flat_ungate_packer.py $(BUILD)/signoff/secunda_mst/layout/final.v \
+	  $(BUILD)/flat/cases/ungated_packer.v
+	@$(FLAT_ENV) $(PYTHON) tests/flat/shares.py --build $(BUILD) --top-netlist $(BUILD)/flat/cases/ungated_packer.v \
+	  --out $(BUILD)/flat/cases/shares > $(BUILD)/flat/cases/shares.log || true
+	@grep -q "FAIL gated share" $(BUILD)/flat/cases/shares.log \
+	  || { echo "test-flat: the shares did not fail on the ungated packer"; tail -3 $(BUILD)/flat/cases/shares.log; exit 1; }
+	@echo "test-flat: $$(grep -m1 'FAIL gated share' $(BUILD)/flat/cases/shares.log)"
+
+.PHONY: flat-timing clock-table shares test-flat
+
+# ---------------------------------------------------------------------------
+# Sign-off: every level to GDS, the sign-off command, the project's checks
+# ---------------------------------------------------------------------------
+# Each level's run is recorded. A failing run does not stop the rest, and
+# the target fails at the end if any step failed.
+OWN_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck scan-hdmi_port scan-secunda_mst test-scan \
+              flat-timing clock-table shares test-flat
+
+signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda_mst
+	@status=0; \
+	for level in hdmi_port secunda_mst; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff_$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # CI: sources and benches, the partition's flow, early sign-off of each level
 # ---------------------------------------------------------------------------
 SIGNOFF      ?= signoff
@@ -453,5 +516,5 @@ ci-early: place-hdmi_port synth-secunda_mst
 	$(SIGNOFF) run signoff/secunda_mst.toml --early $(BUILD)/secunda_mst/synth/netlist.v \
 	  --out $(BUILD)/signoff/early_secunda_mst
 
-.PHONY: ci ci-function ci-early ci-flow test-xcheck test-scan FORCE
+.PHONY: ci ci-function ci-early ci-flow test-xcheck test-scan signoff flat-timing clock-table shares test-flat FORCE
 FORCE:
