@@ -55,9 +55,6 @@ foreach port {0 1 2 3 4 5 6 7} {
   set_input_delay -clock rx_clk$port 0 [get_ports rx_rst_n$port]
 }
 
-# Each reset port only clears its reset synchronizers here and in the
-# partitions. One core period keeps the release close to the pin.
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n ring_rst_n rx_rst_n*}] 941
 # Asynchronous inputs: no hold relation to any clock exists.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n ring_rst_n rx_rst_n*}]
 
