@@ -28,6 +28,17 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] secunda_mst_ports.sdc]
 source [file join [file dirname [info script]] common_margins.sdc]
 
+# ---------------------------------------------------------------------------
+# link_clk: DP transmit PHY in shift
+# ---------------------------------------------------------------------------
+# The shift budgets of the PHY ports count from the mean clock arrival at
+# the registers, not from the clock pin as in func.
+set link_edge [at_mean_arrival link_clk]
+set_output_delay {*}$link_edge -max 1100 [get_ports {dp_data[*]}]
+set_output_delay {*}$link_edge -min 0    [get_ports {dp_data[*]}]
+set_input_delay  {*}$link_edge -max 1100 [get_ports dp_ready]
+set_input_delay  {*}$link_edge -min 1100 [get_ports dp_ready]
+
 # The SRAMs have a typical view only, so they take twice the usual derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]

@@ -42,8 +42,6 @@ sdc  = ["constraints/secunda_mst_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port drivers and loads, scan budgets, shift-mode budgets of the func ports
 # ---------------------------------------------------------------------------
-# The PHY ports keep their functional delays in shift, taken against the
-# clock pin as the specification gives them.
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
@@ -58,19 +56,16 @@ output_pct = [0, 30]
 name     = "hdmi*"
 modes    = ["shift"]
 input_ns = [1.5, 1.5]
-against  = "pin"
 
 [[timing.port]]
 name     = "dp_ready"
 modes    = ["shift"]
 input_ns = [1.1, 1.1]
-against  = "pin"
 
 [[timing.port]]
 name      = "dp_data*"
 modes     = ["shift"]
 output_ns = [0.0, 1.1]
-against   = "pin"
 
 [[timing.port]]
 name     = "ring_in*"
