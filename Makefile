@@ -417,6 +417,7 @@ test-xcheck: FORCE
 scan_run = SCAN_SIM='$(SCAN_SIM)' BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/scan_shift.py
 
 scan-%: $(BUILD)/%/final.gds FORCE
+	@mkdir -p $(BUILD)/$*/reports
 	$(scan_run) $* $(BUILD)/$*/final.v $($*_SCAN_ARGS) | tee $(BUILD)/$*/reports/scan_shift.txt
 
 # The check must fail on every spoiled copy of the partition's netlist.
@@ -496,13 +497,14 @@ signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# CI: sources and benches, the partition's flow, early sign-off of each level
+# CI: sources and benches, the partition's flow, early sign-off of each level,
+# and the scan shift check of the routed partition
 # ---------------------------------------------------------------------------
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION  ?= lock,design,bench,mutants,coverage
 
-ci: ci-function xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early
+ci: ci-function xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early scan-hdmi_port test-scan
 
 ci-function:
 	$(SIGNOFF) run signoff/hdmi_port.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) \

@@ -51,13 +51,13 @@ def inside(polygon, x, y):
     return count
 
 
-def feed_points(polygon, straps, offset):
+def feed_points(polygon, straps, x_offset, y_offset):
     xs = [x for x, _ in polygon]
     ys = [y for _, y in polygon]
     points = []
-    y = min(ys) + offset
+    y = min(ys) + y_offset
     while y <= max(ys):
-        x = min(xs) + offset
+        x = min(xs) + x_offset
         while x <= max(xs):
             corners = [(x + dx, y + dy) for dx in (-PAD / 2, PAD / 2) for dy in (-PAD / 2, PAD / 2)]
             if all(inside(polygon, cx, cy) for cx, cy in corners):
@@ -76,9 +76,11 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: bumps.py FINAL.def OUT.toml")
     polygon, straps = read_def(sys.argv[1])
+    # Both rails take the same columns, so that the 100 um west leg has two
+    # columns of each, and their rows alternate at half the pitch.
     sources = {
-        "VDD": feed_points(polygon, straps["VDD"], PITCH / 2),
-        "VSS": feed_points(polygon, straps["VSS"], PITCH),
+        "VDD": feed_points(polygon, straps["VDD"], PITCH / 2, PITCH / 2),
+        "VSS": feed_points(polygon, straps["VSS"], PITCH / 2, PITCH),
     }
     for net, points in sources.items():
         if not points:

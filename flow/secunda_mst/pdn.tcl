@@ -26,53 +26,52 @@ odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
     expr {round($value * $micron)} }]
 
 # ---------------------------------------------------------------------------
-# Port strip
+# Partition pin edges
 # ---------------------------------------------------------------------------
-# The HDMI pins of a partition are on M5 at its south edge, and an M5 strap
-# under one of them forced its net over M6 around the strap, where it
-# shorted with its neighbour. No strap is drawn in the port strip under a
-# partition, and the rows there take their supply from the straps in the
-# channels between partitions.
+# The partitions' pins are on M5 at their south and north edges. An M5 strap
+# of the top that met the edge over a group of pins forced their nets onto
+# M6 around it, where neighbours shorted, at port 7's HDMI pins and over the
+# north pins of ports 0 to 2. Over each group of pins the straps therefore
+# stop short of the edge: below the partition across the port strip, above
+# it by one row height. Elsewhere the straps reach the edge, so the rows
+# there keep their feed.
 set m5 [[[ord::get_db] getTech] findLayer M5]
-foreach x $partition_x {
-  odb::dbObstruction_create $block $m5 \
-    {*}[lmap value [list $x $core_margin [expr {$x + $partition_width}] $partition_y] {
-      expr {round($value * $micron)} }]
-}
-
-# ---------------------------------------------------------------------------
-# North pins of the partitions
-# ---------------------------------------------------------------------------
-# The same happened on M6 over the densest group of north pins, where a
-# strap came down onto the partition's edge. Over each group of north pins
-# the straps stop one row height short of the edge, so the pins are reached
-# on M5 from the strip.
 set north_reach 1.08
-set groups {}
-foreach mterm [$partition_master getMTerms] {
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[$box yMax] == [$partition_master getHeight]} {
-        lappend groups [list [$box xMin] [$box xMax]]
+
+# Groups of a master's pins on one edge, as x ranges in database units
+proc pin_groups {master edge} {
+  set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set groups {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {($edge eq "south" && [$box yMin] == 0) || ($edge eq "north" && [$box yMax] == [$master getHeight])} {
+          lappend groups [list [$box xMin] [$box xMax]]
+        }
       }
     }
   }
-}
-set merged {}
-foreach group [lsort -integer -index 0 $groups] {
-  lassign $group low high
-  if {[llength $merged] && $low - [lindex $merged end 1] < $micron} {
-    lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
-  } else {
-    lappend merged [list $low $high]
-  }
-}
-foreach x $partition_x {
-  foreach group $merged {
+  set merged {}
+  foreach group [lsort -integer -index 0 $groups] {
     lassign $group low high
-    odb::dbObstruction_create $block $m5 \
-      [expr {round($x * $micron) + $low - round(0.3 * $micron)}] [expr {round($strip_bottom * $micron)}] \
-      [expr {round($x * $micron) + $high + round(0.3 * $micron)}] [expr {round(($strip_bottom + $north_reach) * $micron)}]
+    if {[llength $merged] && $low - [lindex $merged end 1] < $micron} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+
+set margin [expr {round(0.3 * $micron)}]
+foreach x $partition_x {
+  set origin [expr {round($x * $micron)}]
+  foreach {edge bottom top} [list south $core_margin $partition_y north $strip_bottom [expr {$strip_bottom + $north_reach}]] {
+    foreach group [pin_groups $partition_master $edge] {
+      lassign $group low high
+      odb::dbObstruction_create $block $m5 [expr {$origin + $low - $margin}] [expr {round($bottom * $micron)}] \
+        [expr {$origin + $high + $margin}] [expr {round($top * $micron)}]
+    }
   }
 }
 
