@@ -96,25 +96,30 @@ covered by the test or run named in the last column. Runs are named as
      - high
      - Limit shared as 0.5% in the partition and 2.5% at the top, SRAM rows
        apart, M5 to M7 straps over the SRAMs, bump-sized sources.
-     - ``ir`` in each level's sign-off run, with the drop map. Not run yet.
+     - ``ir`` in each level's sign-off run (run 13). The first routed top
+       read 22.7% where the bus strip had lost its supply vias, and the
+       strip has them again.
    * - R10
      - A 12 um bus strip holds less than half of the write-bus wires.
      - medium
      - A 35 um M6 bus band over the north of the partition row.
-     - Top global route with no overflow and its congestion map. Not run yet.
+     - Top global route (runs 12 and 13): 1,175 tracks of overflow at
+       first, then 15 before repair and under 200 after it, closed by the
+       detailed router with no marker. Congestion report and picture of
+       the routed top.
    * - R11
      - A 12 um SRAM channel holding the controllers is over-full.
      - medium
      - Controllers in the logic band between the SRAM rows, 14 um channels.
-     - Top placement density map and hold at FF in the top's sign-off.
+     - Top placement and hold at FF in the top's sign-off run (run 13).
    * - R12
      - At the platform's clock-wire estimate the far port leaves arrive about
        620 ps late against 595 ps.
      - medium
      - Trunk on M6 and M7 with a double-width, double-spacing rule and the
        clock-wire RC set to those layers.
-     - Latency per tap in the core clock trunk plan, and the measured
-       insertion and enable-slack table. Not measured yet.
+     - The Secunda-MST clock figures: insertion, skew and enable slack
+       per region from flat timing (runs 11 and 13).
    * - R13
      - 44,000 partition cells need 87% of a 5,200 um2 partition.
      - low

@@ -288,29 +288,32 @@ needs about 3,000 um2 of cells, or 5,200 um2 at the starting utilization of
 stream flows north from the HDMI pins on the south edge to the write port on
 the north edge. Partitions route M1 to M5, with their supply pins on M5.
 
-The outline was derived again from the synthesis of the full partition, at
-58% and the same proportion. The figures are listed below, and the method is
-given in the port partition constraints and floorplan notes, section 4.
+The outline was derived again from the synthesis of the frozen RTL, at 58%
+and the same proportion. The cell area is that of the netlist after the scan
+swap, ahead of placement, with the taps left out. The figures are listed
+below, and the method is given in the port partition constraints and
+floorplan notes, section 4.
 
 ==========================================  =====================
 Quantity                                    Value
 ==========================================  =====================
 ``CDC_FIFO_DEPTH``                          24
-Cells at synthesis                          15,965
-Registers                                   3,729
-Cell area with scan flops                   2,529.6 um2
+Cells at synthesis                          15,962
+Registers                                   3,731
+Cell area with scan flops                   2,526.3 um2
 Core (882 sites x 340 rows)                 47.628 x 91.80 um
+Utilization of the core at that area        57.8%
 Die, with a 1.08 um margin                  49.788 x 93.96 um
-Cells placed, taps left out                 16,667
-Utilization at placement                    60.0%
+Die area                                    4,678.1 um2
 ==========================================  =====================
 
-The partition comes to 16,667 placed cells against its estimate of 22,000.
+The partition comes to about 16,000 cells against its estimate of 22,000.
 At the planned depth of 16 it placed 14,094 cells, and the largest accepted
 depth, 24, adds about 2,500, so the depth is set to 24, the setting nearest
 the estimate. The rest of the difference is real: the estimate assumed
-5,000 scan flops, and the design has 3,729 registers. Nothing was added to
-reach the estimate.
+5,000 scan flops, and the design has 3,731 registers. Nothing was added to
+reach the estimate. The routed partition is 63.2% utilized, with its clock
+tree and 1,415 hold buffers.
 
 6.2 Top
 -------
@@ -332,9 +335,11 @@ Notch               rest of the bounding box                    DP transmit PHY,
 ==================  ==========================================  =====================================
 
 The floorplan script derives the outline from the partition's abstract, so
-it follows the partition. At the current partition the bounding box is
-484.542 x 281.610 um, and the cell rows of the top are 9.9% utilized, since
-most of the area is partitions, SRAMs and their channels.
+it follows the partition. At the frozen partition the bounding box is
+484.542 x 281.610 um (136,452 um2). The die itself is the L, 484.542 x
+112.590 um for the south leg and 100.008 x 169.020 um for the west leg
+above it, 71,457.9 um2 in all. Most of the area is partitions, SRAMs and
+their channels.
 
 The eight SRAMs sit at the foot of the west leg, where the buses arrive, in two
 rows of four with a 40 um logic band between the rows. The columns are
@@ -347,13 +352,21 @@ DP pins.
 The top routes to M7, with the buses on M6 along the strip and over the bus
 band and on M7 up the leg, and its grid on M8 and M9. The top's supply
 connections to a partition are made south of the bus band, and M5 to M7 straps
-cross the SRAMs' M4 supply stripes.
+cross the SRAMs' M4 supply stripes. No supply via stack from M5 to M8 stands
+in the bus band, because each stack closes the M6 tracks under its M8
+strap. The bus strip keeps its stacks, since its cells have no other feed
+than the M2 rails. No M5 strap runs in the port strip under a
+partition, so that the partition's M5 pins on its south edge are reached
+from below. The DP pins stand 0.1 um inside the notch's west edge, since the
+router treats the outside of the die as metal.
 
 6.3 Power
 ---------
 
-The grid is fed from bumps at a 50 um pitch, given to sign-off as pad-sized
-sources. Because the drops of the two levels add, the IR-drop limit of 3% is
+The grid is fed from bumps at a 50 um pitch for each rail, with the VSS
+bumps offset by half a pitch in both directions from the VDD bumps. Each
+bump is a 16 um pad, and sign-off takes three points on each M9 strap of
+the bump's net under the pad as its sources. Because the drops of the two levels add, the IR-drop limit of 3% is
 shared as 0.5% in the partition and 2.5% at the top, with 4 mW for each
 SRAM. Eight SRAMs in one block would draw 4.2 W/mm2, which the logic band
 between the rows spreads.
