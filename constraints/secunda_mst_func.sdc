@@ -28,9 +28,7 @@ source [file join [file dirname [info script]] secunda_mst_ports.sdc]
 source [file join [file dirname [info script]] common_margins.sdc]
 
 # Each reset port only clears its reset synchronizers here and in the
-# partitions. One core period keeps the release close to the pin. In shift
-# the resets bypass their synchronizers and are timed as inputs of their
-# clocks instead.
+# partitions. One core period keeps the release close to the pin.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n ring_rst_n rx_rst_n*}] 941
 
 # The SRAMs have a typical view only, so they take twice the usual derate.

@@ -29,6 +29,14 @@ source [file join [file dirname [info script]] secunda_mst_ports.sdc]
 source [file join [file dirname [info script]] common_margins.sdc]
 
 # ---------------------------------------------------------------------------
+# Resets in shift
+# ---------------------------------------------------------------------------
+# In shift the resets bypass their synchronizers into every register of
+# their domain, here and in the partitions, so they are bounded by half a
+# shift period rather than by the one core period of func mode.
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n ring_rst_n rx_rst_n*}] 5000
+
+# ---------------------------------------------------------------------------
 # link_clk: DP transmit PHY in shift
 # ---------------------------------------------------------------------------
 # The shift budgets of the PHY ports count from the mean clock arrival at
