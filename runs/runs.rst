@@ -27,9 +27,21 @@ Run    Level        Change                               Stage      WNS (ps)    
 07     secunda_mst  registered reads, queue shift        placement  -56.1        -239.7       +14.6       n/r       n/r  n/r
 07     secunda_mst  valid flop per stream                placement  +19.6        0            +14.6       n/r       n/r  48,079 cells
 08     hdmi_port    FIFO read mux defined, final RTL     placement  +344.2       0            +3.6        n/r       n/r  60.0%, 16,559 cells
+10     hdmi_port    tree, repair behind it, routing      sign-off   +301.1       0            +12.4       0         0    63.2%, 18,224 cells
+11     secunda_mst  trunk, tree builder alone            tree       +29.6        0            -294.0      n/r       n/r  n/r
+11     secunda_mst  SLVT trees, regions padded           tree       +75.4        0            +10.0       n/r       n/r  n/r
+12     secunda_mst  first route                          route      n/r          n/r          n/r         1,175     6    n/r
+12     secunda_mst  strip without vias, pins inset       route      met          0            -23.7       97        0    n/r
+12     secunda_mst  strip vias back, north pin gaps      route      +21.6        0            +3.5        177       0    n/r
+13     secunda_mst  IR fixes, region balance on wires   sign-off   +30.4        0            +11.3       82        791  38.6%, 69,357 cells
 =====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
 
 Runs 05 and 09 are mutation runs of the testbenches and have no layout
-figures. Run 07 was placed from the working tree that became commit
+figures. From run 10 on, a row at the sign-off stage gives the sign-off
+command's figures, and a row at the route stage the flow's own figures or
+those of flat timing where that was run: the second row of run 12 is from
+the top's first sign-off run, the third from flat run flat-70803e37. Hold
+there is the worst over SS and FF, and overflow is the global route's after
+its repairs. Run 07 was placed from the working tree that became commit
 0826a7d, and run 08 from a clean checkout of commit 83423ba. Hold is with ideal clocks
 where it was reported.

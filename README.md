@@ -11,125 +11,169 @@ measures each stream's rate, and packs the streams into the 64-slot MTPs of
 the link with fractional fill, behind a core clock trunk with 13 regional
 clock gates.
 
-![Top level after global placement](doc/img/secunda_mst_place.png)
+![Routed top level](doc/img/secunda_mst_final.png)
 
-The design is **not signed off**. The flow reaches global placement at both
-levels. Clock trees, routing, GDS and a whole sign-off run are not done yet.
+The picture is the routed top of commit 157217b, drawn by `make
+picture-secunda_mst` and scaled to 900 pixels with ImageMagick.
+
+The partition is **signed off**: its recorded sign-off run passes every
+check. The top is **not signed off**: its recorded run passes 28 checks, timing, IR drop, LVS and crossings among them, and fails DRC only, at the supply via stacks of its grid (see below). Both levels reach GDS through `make`, and the project's own checks (flat timing across the hierarchy in
+both modes at SS and FF, the clock table, the gated-flop and SLVT shares,
+the scan shift simulation of every chain and the four-state reset check)
+all pass on the final layout.
 
 ## Targets against measured results
 
-The targets of the specification and of this stage are listed below against
-what has been measured. The layout figures come from run 07 (top, commit
-0826a7d) and run 08 (partition, commit 83423ba) in `runs/`. Placed timing is at SS, 5% derates and the
-specification's uncertainty, with ideal clocks. Figures without a run are
-not measured yet.
+The targets of the specification are listed below against what was
+measured. Sign-off figures come from the recorded sign-off runs of runs 10
+and 13 (`runs/`), and flat and clock figures from flat run flat-2a1bcdb2 and
+share run flat-c2c83d10 of the same layout, all read at commit 8997a79. The
+top's layout was built at commit 157217b; the commits after it change only
+shift-mode constraints, the documents and the sign-off goals. Timing is with
+extracted parasitics, 5% derates and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition core_clk at placement | within 47 ps of the period | +344.2 ps slack | run 08 |
-| Top core_clk at placement | within 47 ps of the period | +19.6 ps slack, every clock met | run 07 |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks | run 10 |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks pass, DRC fails (791 markers in 2 rules) | run 13 |
+| Setup at SS, both modes | no negative slack | +301.1 ps partition, +30.4 ps top | runs 10 and 13 |
+| Hold at SS and FF, both modes | no negative slack | +12.4 ps partition, +11.3 ps top | runs 10 and 13 |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +8.4 ps (func, SS), hold +12.1 ps (FF) | flat-2a1bcdb2 |
+| core_clk insertion, every sink with partition leaves | at most 595 ps | 565.0 ps | flat-2a1bcdb2 |
+| core_clk skew across the domain | at most 100 ps | 50.9 ps | flat-2a1bcdb2 |
+| rx_clk0..7 insertion and skew | 350 ps, 80 ps | 206.2 ps, 10.4 ps | flat-2a1bcdb2 |
+| link_clk insertion and skew | 350 ps, 80 ps | 64.2 ps, 2.3 ps | flat-2a1bcdb2 |
+| Enable setup slack at the 13 gates | no negative slack | 378.5 ps (packer) to 639.4 ps | flat-2a1bcdb2 |
+| core_clk flops behind a regional gate | at least 80% | 93.17% (12,235 of 13,132) | flat-c2c83d10 |
+| SLVT share of cells | at most 32% | 1.30% of 215,157 | flat-c2c83d10 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.21% partition, 2.42% top | runs 10 and 13 |
+| DRC and LVS | clean | partition clean, top **791 markers** (M6.W.2, V7.M7.EN.1), LVS clean | runs 10 and 13 |
 | Throughput, `bench_mtp_cycles` | at most 64 | 64 | `secunda_mst:test=workload` |
-| Partition testbench | every run passes | 12 of 12 | CI, `hdmi_port` bench |
-| Top testbench | every run passes | 9 of 9 | CI, `secunda_mst` bench |
-| Partition mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | run 05 |
-| Top mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | run 09 |
-| Partition cells | estimate 22,000, bar 44,000 | 16,559 placed at depth 24 (15,965 at synthesis) | runs 08 and 04 |
-| Top cells | estimate 16,000, plan's bar 32,000 | **38,678 at synthesis** (over the plan's bar), 48,079 placed | run 07 |
-| Partition equivalence, placed netlist | proved | proved | CI, flow |
-| SLVT share | at most 32% of cells | 0.1% partition, 1.4% top (placement) | runs 08 and 07 |
-| core_clk insertion and skew | 595 ps, 100 ps | not measured: no clock tree yet | |
-| rx_clk and link_clk insertion and skew | 350 ps, 80 ps | not measured | |
-| Regional gating share | at least 80% of core flops | not measured | |
-| Static IR drop | 0.5% partition, 2.5% top | not measured | |
-| Setup and hold at SS and FF, both modes | no negative slack | not measured: no routed layout | |
+| Coverage of lines and branches | at least 90% | 100% and 100% partition, 94.1% and 92.6% top | runs 10 and 13 |
+| Mutants killed, all and control | 26 of 30 and 14 of 20 (sign-off's bars) | 96.7% and 90.0% partition, 86.7% and 70.0% top | runs 10 and 13 |
+| Scan shift through every chain | every chain passes | 4 chains (3,705 flops) partition, 38 chains (39,953 flops) top | `make scan-LEVEL` |
+| Partition cells | estimate 22,000 | 15,962 at synthesis at depth 24 | run 10 |
+| Top cells | estimate 16,000, plan's bar 32,000 | **38,677 at synthesis** (over the plan's bar) | run 13 |
+| Whole block, placed | about 192,000 | 215,157 cells, flat | flat-c2c83d10 |
 
 ## What is closed and what is open
 
-Closed at this stage:
+Closed:
 
-- The design specification (`doc/plan.rst`), the interface specification
-  (`doc/interface.rst`), the review table with both reviews
-  (`doc/design_review.rst`), and the core clock trunk plan
-  (`doc/clock_trunk.rst`).
-- The full RTL of both levels at full size, with eight SRAM rate buffers, 13
-  regional gates behind their wrappers, and `CDC_FIFO_DEPTH` = 24.
-- Reference models and self-checking testbenches of both levels, written from
-  the interface specification; every run passes and the mutation bars are met
-  at both levels.
-- Constraints by mode for both levels, and both levels through global
-  placement on designed floorplans with core_clk met at SS (ideal clocks): the partition on its derived outline, the
-  top on its L-shaped outline with the partitions, SRAM rows, bus strip and
-  band, notch pins and the 13 gates at their taps.
-- The partition's placed netlist is proved equal to its RTL, the floorplan
-  and scan targets are checked on both levels, and early sign-off passes on
-  both.
-- A four-state reset check of both levels, with its failing case.
+- The design specification (`doc/plan.rst`), the interface specification,
+  the review table, the core clock trunk plan and the clock figures of the
+  final layout (`doc/clock_table.rst`, generated by
+  `tests/flat/clock_table.py`).
+- Both levels from RTL to GDS: scan stitched by location, the planned trunk
+  with the 13 gates at their taps, region trees balanced at their taps on
+  placement estimates and again on extracted wires after routing, repair
+  with the constraints read again behind the tree, routing with hold and
+  slew repaired on extracted wires, fill and the GDS merge, and the hand-off
+  views of each level by `make handoff-LEVEL`.
+- The partition's recorded sign-off run passes in both modes at SS and FF.
+- The project's own checks, each seen to fail on its cases in
+  `tests/cases/`, all pass on the final layout.
+- Coverage joins CI, and the RTL is frozen.
 
 Open, each with its row in `signoff/pending`:
 
-- The top has 38,678 cells at synthesis, above the plan's bar of 32,000
-  (the sign-off size check allows 48,000). The packer region alone takes
-  about 19,000, against a top estimate of 16,000.
-- No clock tree, routing, GDS, hand-off views or whole sign-off run yet, so
-  insertion, skew, enable slack, gating share, IR drop, DRC, LVS and slack at
-  both corners are not measured.
-- The project's own scan shift simulation, gated-flop count and flat timing
-  are not written yet, and coverage is not measured yet.
+- **Top DRC** (`secunda_mst:drc`): 626 markers of M6.W.2 (maximum vertical
+  width of M6, 0.64 um) and 165 of V7.M7.EN.1 (V7 enclosure by M7) on the
+  285 of 1,421 windows that the deck ran. The grid joins its M5 straps to
+  the 1.6 um M8 straps by via stacks, whose M6 pads are as tall as the M8
+  strap, and the V7 arrays under M8 lack their M7 enclosure. The grid
+  needs M8 straps of at most 0.64 um at a finer pitch, or M6 and M7 straps
+  between, and the top's routing and IR drop judged again; that run was
+  not made. The partition, which ends its grid on M5, is clean.
+- **Top cells** (`top_cell_estimate`): 38,677 cells at synthesis against
+  the plan's bar of 32,000 (twice the 16,000 estimate). The sign-off size
+  check, whose bar is 1.5 times the specification's 32,000, passes. The
+  packer region alone takes about 19,000.
 
 Known weaknesses, found by the testbenches' authors or by reasoning:
 
+- Hold repair adds about 8,400 buffers at the top behind the tree, 6,400 at
+  global routing and 8,100 more on extracted wires, most on paths and scan
+  links between clock regions, where the 5% derates act on about 300 ps of clock path that the
+  two ends do not share. The scan chains of the top cross regions because
+  they are stitched by location within a clock domain.
+- The second clock balance step measures the partitions' leaves through
+  the insertion that the partition's view gives at its fastest input slew,
+  so a partition region reads a few ps early there. Flat timing measures
+  the true leaves.
+- Global routing of the top ends with 20 tracks of overflow before its
+  repairs and 82 after them, in the bus strip. The detailed router closes it with no
+  marker, and the last markers are mended or routed again by script.
 - The 4K60 frame run uses a 3-line vertical blank instead of 90 to keep the
   testbench within its time budget; a 25-line blank on a second port checks
   that the rate is held.
 - The HDMI reference model does not start a frame from VSYNC that is already
   high at lock, which the specification now defines; the testbenches keep
   clear of that case.
-- A link reset while the underflow toggle is 1 adds one to `UNDERFLOWS`, as
-  the specification states.
 - Parity errors cannot be injected from the ports, so `PARITY_ERRORS` is only
-  checked at 0. `scan_out` is not checked until the chains are stitched in
-  the final netlist.
-- Three partition mutants survive with no check that the specification
-  supports (a deskew reset value, an equivalent lock counter bit and a
-  heartbeat counter reset value); see `runs/05_partition_mutants.rst`.
-- Ten top mutants survive (`runs/09_top_mutants.rst`). Six change nothing
-  that the ports show as far as the testbench's authors could find (the
-  four-cycle gate sequencing, a pipeline count that only slows the packer,
-  the underflow toggle's reset value, the link reset in test mode). Four in
-  the payload calculator's window length and MTP count survive because the
-  rate check allows two MTPs of error, and still need a sharper test.
-- The top's placed timing moved by up to 200 ps between runs while its RTL
-  changed, because its worst paths are mostly wire, and its last margin is
-  small (+19.6 ps); the clock tree and its latency still come on top.
+  checked at 0.
+- Three partition mutants and ten top mutants survive
+  (`runs/05_partition_mutants.rst`, `runs/09_top_mutants.rst`). Four of the
+  top's, in the payload calculator's window length and MTP count, survive
+  because the rate check allows two MTPs of error.
+- The second review's case S4 (gates closed during reset) is covered by the
+  design twice over but has no failing test of its own, since the output
+  FIFO's handshake keeps the link idle either way.
+
+## RTL freeze
+
+The RTL is frozen from commit 8997a79. From here on an RTL change needs a
+reason from a report, a review or a failing test. The partition's outline is
+derived from the frozen RTL's cell area at 58% (49.788 x 93.96 um, 4,678.1
+um2), and the top's L from the partition (bounding box 484.542 x 281.610 um,
+die area 71,457.9 um2); both areas stand as goals on `die_area_um2` in the
+sign-off configurations. The specification's limits files are kept as
+locked, so the goals sit beside them.
 
 ## Layout of the repository
 
 | Path | Content |
 |---|---|
-| `doc/` | design specification (`plan.rst`), interface specification, review table, clock trunk plan, constraint notes |
+| `doc/` | design specification (`plan.rst`), interface specification, review table, clock trunk plan, clock figures, constraint notes |
 | `rtl/` | SystemVerilog RTL: `common/` wrappers and shared units, `port/` the partition, `top/` the top level |
 | `model/` | reference models of both levels and the SRAM simulation model |
 | `tb/` | self-checking testbenches of both levels and the ring master |
-| `tests/` | the four-state reset check, and failing cases that the project's own checks must catch |
+| `tests/` | the project's own checks (four-state reset check, scan shift simulation, flat timing, clock table, shares) and the failing cases that each must catch |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, power grid, scan, trunk and check scripts, and the flow settings of each level |
+| `flow/` | floorplan, pins, power grid, scan, trunk, region balance, routing and check scripts, and the flow settings of each level by stage |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations, the specification's limits, the bump feed points and the pending list |
 | `designs/` | design files of both levels for the sign-off command |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-runs the sign-off command on the sources and testbenches of both levels, takes
-the partition through synthesis, floorplan, scan and global placement with
-its constraint and floorplan checks and an equivalence check of the placed
-netlist, runs the four-state reset check of both levels with its failing
-case, and runs the early sign-off of both levels. On a clean checkout of
-commit 1815d09 it passed in 11.4 minutes on 15 cores. `make place-secunda_mst`
-places the top. The tools each step uses are listed in `tools/README.rst`.
+runs the sign-off command's lock, design, bench, mutant and coverage checks
+on both levels, takes the partition through synthesis, floorplan, scan and
+global placement with its constraint and floorplan checks and an
+equivalence check of the placed netlist, runs the four-state reset check of
+both levels with its failing case, and runs the early sign-off of both
+levels. On a clean checkout of commit 8997a79 it passed in 15.5 minutes on 15 cores, with a top sign-off run going beside it. CI also takes the partition to GDS and runs its scan shift check with that check's failing cases.
+
+`make signoff` builds both levels from a clean checkout to GDS with their
+hand-off views, runs the sign-off command on each level (recorded), and then
+the project's own checks: the four-state reset check, the scan shift
+simulation through every chain of both levels, flat timing across the
+hierarchy in both modes at SS and FF, the clock table and the gated-flop and
+SLVT shares, each with its failing case. `make handoff-LEVEL` writes a
+level's GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner,
+from constraints without driving cells), netlist, SPEF and the constraints
+of each mode into `build/LEVEL/handoff/`. Each stage is redone when the
+content of its inputs changes, and restarts from the saved database of the
+stage before it. Every stage and check was run through make while the
+layout was built, but `make signoff` itself has not yet been run in one go
+from a clean checkout; on 15 cores the flow of both levels takes about 15
+minutes, the top's sign-off run about an hour and flat timing about 15
+minutes.
 
 The project needs the installed `signoff` command (sign-off, version 1.6d),
-OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD,
-Verilator, Python 3 and the four tools named in `tools/README.rst`. `build/`
-is a working folder and is not committed.
+OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD and
+OpenSTA, KLayout, ImageMagick for the picture's scaling, Verilator, Python
+3 and the four tools named in `tools/README.rst`. `build/` is a working
+folder and is not committed.
