@@ -104,9 +104,9 @@ covered by the test or run named in the last column. Runs are named as
      - medium
      - A 35 um M6 bus band over the north of the partition row.
      - Top global route (runs 12 and 13): 1,175 tracks of overflow at
-       first, then 15 before repair and under 200 after it, closed by the
-       detailed router with no marker. Congestion report and picture of
-       the routed top.
+       first, 20 before repair and 82 after it on the final layout, closed
+       by the detailed router with no marker. Congestion report and picture
+       of the routed top.
    * - R11
      - A 12 um SRAM channel holding the controllers is over-full.
      - medium
