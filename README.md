@@ -154,7 +154,7 @@ on both levels, takes the partition through synthesis, floorplan, scan and
 global placement with its constraint and floorplan checks and an
 equivalence check of the placed netlist, runs the four-state reset check of
 both levels with its failing case, and runs the early sign-off of both
-levels. On a clean checkout of commit 8997a79 it passed in 15.5 minutes on 15 cores, with a top sign-off run going beside it. CI also takes the partition to GDS and runs its scan shift check with that check's failing cases.
+levels. On a clean checkout of commit ec4b964 it passed in 13.4 minutes on 15 cores. CI also takes the partition to GDS and runs its scan shift check with that check's failing cases.
 
 `make signoff` builds both levels from a clean checkout to GDS with their
 hand-off views, runs the sign-off command on each level (recorded), and then
