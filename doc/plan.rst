@@ -318,6 +318,21 @@ tree and 1,415 hold buffers.
 6.2 Top
 -------
 
+The planned sizes are those of the frozen design. They are listed below,
+from the synthesis of the frozen RTL.
+
+==========================  ================  ==============================
+Level                       Planned size      At synthesis of the frozen RTL
+==========================  ================  ==============================
+Partition, depth 24         about 16,000      15,962 cells
+Top                         about 39,000      38,677 cells
+Packer region of the top    about 19,000
+==========================  ================  ==============================
+
+The top's ceiling on synthesized cells stays at the specification's 32,000,
+and the sign-off size check allows 1.5 times that.
+
+
 The outline is an L around the DP transmit PHY, which takes the northeast
 notch. The regions are listed from south to north.
 

@@ -66,13 +66,6 @@ name       = "scan_out*"
 output_pct = [0.0, 30.0]
 
 # ---------------------------------------------------------------------------
-# Outline at RTL freeze
-# ---------------------------------------------------------------------------
-[[goal]]
-figure = "die_area_um2"
-max    = 4678.1
-
-# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]

@@ -88,13 +88,6 @@ modes     = ["shift"]
 output_ns = [0.0, 0.47]
 
 # ---------------------------------------------------------------------------
-# Outline at RTL freeze: the bounding box of the L
-# ---------------------------------------------------------------------------
-[[goal]]
-figure = "die_area_um2"
-max    = 136452.0
-
-# ---------------------------------------------------------------------------
 # Mutants
 # ---------------------------------------------------------------------------
 [[mutants.keep]]
