@@ -78,17 +78,24 @@ foreach x $partition_x {
 # ---------------------------------------------------------------------------
 # Standard cells
 # ---------------------------------------------------------------------------
-# Rails on M1 and M2, M5 straps that also cross the SRAMs' M4 stripes, and
-# the top straps on M8 and M9, which carry the supply pins.
+# Rails on M1 and M2, and straps on every layer from M5 to M9, so that each
+# connection is between adjacent layers. A stack from M5 straight to M8
+# leaves M6 and M7 pads as tall as the M8 strap and only one cut wide, which
+# breaks the M6 width and V7 enclosure rules. The M6 and M7 straps sit under
+# the M8 and M9 straps of the same net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 1.2   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 1.2   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.512 -pitch 10.8 -offset 2.656
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.512 -pitch 10.8 -offset 2.656
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.2   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.2   -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ---------------------------------------------------------------------------
@@ -100,6 +107,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # ---------------------------------------------------------------------------
 # Partitions
 # ---------------------------------------------------------------------------
-# The partitions' M5 supply pins meet the M8 straps south of the bus band.
+# The partitions' M5 supply pins meet the M6 straps south of the bus band.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells hdmi_port -halo {0 0 0 0}
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M5 M6} -cut_pitch {0.078 0.078}
