@@ -29,6 +29,7 @@ hdmi_port-views:
 secunda_mst_GDS_FILES := $(BUILD)/hdmi_port/final.gds
 
 # The trunk script fixes the gates at placement and builds the trunk ahead
-# of the tree, so it is an input of both stages.
-secunda_mst_HOOKS := flow/top_trunk.tcl
+# of the tree, so it is an input of both stages. The chains are stitched
+# again by region behind the tree.
+secunda_mst_HOOKS := flow/top_trunk.tcl flow/scan_restitch.tcl
 secunda_mst_SCAN_ARGS := --macro $(BUILD)/hdmi_port/final.v --model model/fakeram_256x64.sv

@@ -171,6 +171,8 @@ def trace_chain(module, scan_out, library, macro_chains):
             net = pins["SI"]
         elif cell_type.startswith(("BUF", "HB", "assign")):
             net = pins["A"]
+        elif cell_type.startswith("DLL"):
+            net = pins["D"]
         elif cell_type.startswith("INV"):
             inversions += 1
             net = pins["A"]
