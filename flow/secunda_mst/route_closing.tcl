@@ -4,5 +4,5 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] route_balance.tcl]
-source [file join [file dirname [info script]] .. route_eco.tcl]
+source [file join [file dirname [info script]] route_repair.tcl]
 source [file join [file dirname [info script]] .. route_finish.tcl]

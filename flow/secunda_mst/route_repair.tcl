@@ -1,0 +1,13 @@
+# ===========================================================================
+# route_repair.tcl
+# Hold, slew and setup repair of the routed top
+# ===========================================================================
+
+# The stock routing step loads no dont-use list, so the repair would take
+# the platform's barred cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Scan steps between clock regions pass lockup latches, so the routed
+# repair keeps the 10 ps hold margin of the repair behind the tree.
+repair_routed_timing -hold_margin 10 -setup_margin 0 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
