@@ -398,18 +398,25 @@ xcheck-%: FORCE
 	$(call four_state_run,$(BUILD)/$*/xcheck/files.f,$*_xcheck_tb,$(BUILD)/$*/xcheck/run.log)
 	@grep "XCHECK" $(BUILD)/$*/xcheck/run.log
 
-# The check must fail on a copy of the RTL with one reset removed.
+# The check must fail on each spoiled copy of the RTL, for the reason that the
+# copy's "fails:" line gives: one reset removed, and every regional gate
+# closed in core reset, which only the gates' own assertion catches.
 test-xcheck: FORCE
 	@rm -rf $(BUILD)/xcheck_case && mkdir -p $(BUILD)/xcheck_case
-	@cp -r rtl model $(BUILD)/xcheck_case/
-	@cd $(BUILD)/xcheck_case && patch -s -p1 < $(CURDIR)/tests/cases/xcheck_unreset_idle.patch
-	@printf '%s\n' $(call xcheck_files,secunda_mst,$(BUILD)/xcheck_case) > $(BUILD)/xcheck_case/files.f
-	@if $(SIM_EXE) sim -f $(BUILD)/xcheck_case/files.f --top secunda_mst_xcheck_tb --seed 1 \
-	    > $(BUILD)/xcheck_case/run.log 2>&1 && grep -q "XCHECK PASS" $(BUILD)/xcheck_case/run.log; then \
-	  echo "test-xcheck: the check passed on the patched RTL"; exit 1; \
-	else \
-	  echo "test-xcheck: fails as it should: $$(grep -m1 'XCHECK FAIL' $(BUILD)/xcheck_case/run.log)"; \
-	fi
+	@for case in tests/cases/xcheck_*.patch; do \
+	  name=$$(basename $$case .patch); folder=$(BUILD)/xcheck_case/$$name; \
+	  expected=$$(sed -n 's/^fails: //p' $$case); \
+	  mkdir -p $$folder && cp -r rtl model $$folder/; \
+	  (cd $$folder && patch -s -p1 < $(CURDIR)/$$case); \
+	  printf '%s\n' $(call xcheck_files,secunda_mst,$$folder) > $$folder/files.f; \
+	  if $(SIM_EXE) sim -f $$folder/files.f --top secunda_mst_xcheck_tb --seed 1 \
+	      > $$folder/run.log 2>&1 && grep -q "XCHECK PASS" $$folder/run.log; then \
+	    echo "test-xcheck: $$name passed"; exit 1; \
+	  fi; \
+	  grep -qE "$$expected" $$folder/run.log \
+	    || { echo "test-xcheck: $$name failed otherwise"; tail -3 $$folder/run.log; exit 1; }; \
+	  echo "test-xcheck: $$name fails as it should: $$(grep -m1 -E "$$expected" $$folder/run.log)"; \
+	done
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation through every chain of a routed level

@@ -175,7 +175,8 @@
       "+test=config_closed",
       "+test=resets",
       "+test=leftover",
-      "+test=rate_buffers"
+      "+test=rate_buffers",
+      "+test=rate_windows"
     ]
   },
   "spec": "doc/interface.rst",

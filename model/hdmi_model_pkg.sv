@@ -407,6 +407,7 @@ package hdmi_model_pkg;
     ActiveLine   open_line;
     int          line_number;
     int          ambiguous_periods;
+    int          ambiguous_frames;
 
     // Receiver lock as the model sees it
     bit          blind;
@@ -422,6 +423,9 @@ package hdmi_model_pkg;
     bit          hsync_dirty;
     bit          vsync_dirty;
     bit          frame_pending;
+    bit          lock_pending;
+    bit          lock_vsync_high;
+    bit          lock_vsync_low;
     int          since_hsync;
     int          lines_since_vsync;
     int          active_since_vsync;
@@ -463,6 +467,10 @@ package hdmi_model_pkg;
       idle              = 1'b0;
       line_number       = 0;
       ambiguous_periods = 0;
+      ambiguous_frames  = 0;
+      lock_pending      = 1'b0;
+      lock_vsync_high   = 1'b0;
+      lock_vsync_low    = 1'b0;
       open_line         = null;
       hsync_previous    = 1'b0;
       vsync_previous    = 1'b0;
@@ -656,8 +664,37 @@ package hdmi_model_pkg;
 
     local function void sync_edges(bit hsync, bit vsync);
       seen_e seen = event_seen();
+      bit    vsync_rise = vsync && !vsync_previous;
 
-      if (vsync && !vsync_previous) begin
+      // VSYNC already high at lock is a rising edge at lock. The lock falls
+      // among the characters seen as maybe, so VSYNC is followed over them
+      // and judged at the first sure character: high throughout is an edge,
+      // low throughout is none, and a change between is ambiguous.
+      if (seen == SEEN_NO) begin
+        lock_pending    = 1'b1;
+        lock_vsync_high = 1'b0;
+        lock_vsync_low  = 1'b0;
+      end else if (lock_pending && seen == SEEN_MAYBE) begin
+        vsync_rise = 1'b0;
+        if (vsync)
+          lock_vsync_high = 1'b1;
+        else
+          lock_vsync_low = 1'b1;
+      end else if (lock_pending) begin
+        lock_pending = 1'b0;
+        if (lock_vsync_high) begin
+          vsync_seen         = 1'b1;
+          vsync_dirty        = 1'b1;
+          lines_since_vsync  = 0;
+          active_since_vsync = 0;
+          if (lock_vsync_low)
+            ambiguous_frames++;
+          else
+            frame_pending = 1'b1;
+        end
+      end
+
+      if (vsync_rise) begin
         if (seen == SEEN_YES) begin
           if (vsync_seen) begin
             measured_v_total  = '{!vsync_dirty, 32'(lines_since_vsync)};

@@ -994,10 +994,15 @@ package mst_model_pkg;
     int          mtp_slack;
     realtime     settle;
 
+    // M is the bench's header count within one MTP. The calculator sees each
+    // line start and each MTP later than the bench does, through the rx
+    // pipeline and synchronizer and through the packer pipeline and output
+    // FIFO. Over a window these delays vary by far less than one MTP (79 ns),
+    // so its window is the bench's moved by about the same time at both ends.
     function new();
       enabled_from = 0.0;
       enabled_by   = 0.0;
-      mtp_slack    = 2;
+      mtp_slack    = 1;
       settle       = 300.0;
     endfunction
 

@@ -235,10 +235,28 @@ module secunda_mst_tb;
     always @(negedge rx_clk[n]) begin
       if (source[n] != null) begin
         hdmi_data[n] <= source[n].next_word();
+        vary_line(n);
         track_lines(n);
       end
     end
   end
+
+  // Active pixels drawn anew for each line, in HSYNC, so that no two windows
+  // of a different length or start carry the same symbols
+  bit          vary_lines [8] = '{default: 1'b0};
+  int          varied_row [8] = '{default: -1};
+  int unsigned vary_state [8];
+
+  function automatic void vary_line(int n);
+    VideoFormat format = source[n].format;
+    if (!vary_lines[n] || source[n].column >= format.h_sync || source[n].line == varied_row[n])
+      return;
+    varied_row[n] = source[n].line;
+    vary_state[n] ^= vary_state[n] << 13;
+    vary_state[n] ^= vary_state[n] >> 17;
+    vary_state[n] ^= vary_state[n] << 5;
+    format.h_active = 4 + int'(vary_state[n] % 57);
+  endfunction
 
   function automatic VideoFormat make_format(int h_total, int h_active, int h_sync, int h_front,
                                              int v_total, int v_active, int v_sync, int v_front);
@@ -255,8 +273,8 @@ module secunda_mst_tb;
   endfunction
 
   // Start a source so that its first active pixel comes after the given time.
-  // No source starts inside VSYNC: whether a pulse already high at lock
-  // starts a frame is not defined.
+  // No source starts inside VSYNC, so that no VSYNC edge falls near the lock.
+  // The partition's bench covers a lock inside VSYNC.
   task automatic start_source(int n, VideoFormat format, realtime video_in);
     longint characters = longint'(2.0 * video_in / RX_PERIOD);
     longint frame = longint'(format.v_total) * format.h_total;
@@ -1084,7 +1102,17 @@ module secunda_mst_tb;
     expect_reg(0, REG_IRQ_ENABLE, 32'h0000_0500);
     reg_write(0, REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     expect_reg(0, REG_IRQ_ENABLE, 32'h0000_07FF);
-    reg_write(0, REG_IRQ_ENABLE, 32'h0);
+
+    // A core_rst_n pulse between two core_clk edges is kept by the
+    // synchronizer and clears the core registers
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    #0.2;
+    core_rst_n = 1'b1;
+    link.core_reset();
+    settle(100.0);
+    expect_reg(0, REG_IRQ_ENABLE, 32'h0);
 
     // Port 4 streams into its rate buffer with no slot and no packer
     set_enables(8'h10, 1'b0);
@@ -1379,6 +1407,31 @@ module secunda_mst_tb;
   endtask
 
 
+  // Every port measured over windows of lines of random length, with no
+  // slots, checked after each of three windows
+  task automatic run_rate_windows();
+    realtime video = 5000.0;
+
+    for (int n = 0; n < 8; n++) begin
+      start_source(n, short_format(40, 500, 480), video + 30.0 * n);
+      vary_lines[n] = 1'b1;
+      vary_state[n] = 32'h9E37_79B9 * (n + 1) + seed;
+    end
+    power_up();
+    for (int n = 0; n < 8; n++)
+      clear_override(n, 1'b1);
+    set_enables(8'hFF, 1'b1);
+    settle(300.0);
+    expect_gates();
+
+    for (int window = 1; window <= 3; window++) begin
+      settle(video + (64 * window + 4) * 200.0 - $realtime);
+      for (int n = 0; n < 8; n++)
+        check_rate(n);
+    end
+    expect_mtp_count();
+  endtask
+
   // Rate buffers filled with no slots, port interrupts at the top, and the
   // first MTP of a table under a rate override
   task automatic run_rate_buffers();
@@ -1526,6 +1579,7 @@ module secunda_mst_tb;
       "resets":        run_resets();
       "leftover":      run_leftover();
       "rate_buffers":  run_rate_buffers();
+      "rate_windows":  run_rate_windows();
       default:         mismatch($sformatf("unknown test %s", test_name));
     endcase
 
