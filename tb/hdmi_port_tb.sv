@@ -827,6 +827,46 @@ module hdmi_port_tb;
       check_rx_registers();
     endtask
 
+    // VSYNC already high at lock starts a frame, from the first reset and
+    // from an rx reset inside a later pulse
+    task test_vsync_lock();
+      VideoFormat tall_sync = new(140, 33, 8, 24, 8, 3, 3, 1);
+      start_source(tall_sync, 91);
+      source.line   = 0;
+      source.column = 20;
+      source.rx_reset_begin();
+      initial_reset();
+      wait_locked();
+      wait_frames(2);
+      expect_port(RX_STATUS, 32'hF, "after lock inside VSYNC");
+      if (lines_matched == 0)
+        fail("no line received after lock inside VSYNC");
+
+      wait_position(1, 20);
+      assert_rx_reset();
+      rx_cycles(4);
+      release_rx_reset();
+      wait_locked();
+      wait_frames(2);
+      drain_stream();
+      check_rx_registers();
+    endtask
+
+    // A bit slip inside VSYNC: the lock comes back with VSYNC still high, so
+    // the next active line opens a frame
+    task test_vsync_relock();
+      VideoFormat tall_sync = new(140, 33, 8, 24, 8, 3, 3, 1);
+      start_source(tall_sync, 92);
+      initial_reset();
+      wait_locked();
+      wait_frames(1);
+      wait_position(1, 20);
+      source.slip(1, 3);
+      wait_frames(2);
+      drain_stream();
+      check_rx_registers();
+    endtask
+
     // Packets with single and double bit errors, type filter and the store
     task queue_test_packet(logic [7:0] type_byte, int header_flips, int body_flips [4]);
       DataPacket packet = source.new_packet(type_byte);
@@ -1529,7 +1569,13 @@ module hdmi_port_tb;
 
     case (test_name)
       "workload":      bench.test_workload();
-      "lock":          bench.test_lock();
+      "lock": begin
+        bench.test_lock();
+        bench.test_vsync_lock();
+        bench.test_vsync_relock();
+      end
+      "vsync_lock":    bench.test_vsync_lock();
+      "vsync_relock":  bench.test_vsync_relock();
       "islands":       bench.test_islands();
       "scramble":      bench.test_scramble();
       "overflow":      bench.test_overflow();
@@ -1545,6 +1591,8 @@ module hdmi_port_tb;
 
     if (source != null && source.ambiguous_periods > 0)
       fail($sformatf("%0d periods fell inside a relock window", source.ambiguous_periods));
+    if (source != null && source.ambiguous_frames > 0)
+      fail($sformatf("VSYNC changed inside a relock window %0d times", source.ambiguous_frames));
     $display("%0d lines matched, %0d cut, %0d lost, %0d rate marks, %0d words",
              lines_matched, lines_cut, lines_skipped, rate_marks, words_written);
     if (errors + u_ring.errors == 0)

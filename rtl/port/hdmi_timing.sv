@@ -78,10 +78,13 @@ module hdmi_timing (
       vsync_rise = 1'b0;
 
       // Sync from control tokens and TERC4
+      // VSYNC that is high when characters become valid again is a rising
+      // edge, as after a bit slip inside the pulse.
       if (!valid[j]) begin
         line_seen_next   = 1'b0;
         frame_seen_next  = 1'b0;
         frame_first_next = 1'b0;
+        vsync_next       = 1'b0;
       end else if (control[j] || island[j]) begin
         hsync_rise = sync_bits[j][0] && !hsync_next;
         vsync_rise = sync_bits[j][1] && !vsync_next;
