@@ -1,6 +1,6 @@
 # ===========================================================================
 # pdn.tcl
-# Top power grid on M8 and M9 with straps down to the macros
+# Top power grid from M5 to M9
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
@@ -14,16 +14,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Bus band
 # ---------------------------------------------------------------------------
-# The write buses run on M6 over the north of the partition row. An M6
-# keep-out there while the grid is built stops supply vias from landing in
-# it, and pdn_band.tcl takes it away again once the grid stands. The strip
-# itself keeps its vias: without them its cells hang on the M2 rails alone,
-# which dropped 23% at the top's first sign-off.
+# The write buses run on M6 over the north of the partition row, and turn
+# up to the strip on M7 at the partitions' north pins. M6 and M7 keep-outs
+# there while the grid is built keep straps and supply vias out of it, and
+# pdn_band.tcl takes them away again once the grid stands. Without M6 straps
+# in the band, M7 straps there would join nothing, and they closed up to
+# seven vertical tracks beside the north pin groups at global routing. The
+# M7 keep-out reaches 1.08 um into the strip, so that the strip's M7 straps
+# start above the gcells at the partitions' north edge, whose vertical
+# tracks the north pins need. The strip itself keeps its straps: without
+# them its cells hang on the M2 rails alone, which dropped 23% at the top's
+# first sign-off.
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
-odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
-  {*}[lmap value [list $core_margin $band_bottom [expr {$die_width - $core_margin}] $strip_bottom] {
-    expr {round($value * $micron)} }]
+foreach {layer reach} {M6 0 M7 1.08} {
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+    {*}[lmap value [list $core_margin $band_bottom [expr {$die_width - $core_margin}] [expr {$strip_bottom + $reach}]] {
+      expr {round($value * $micron)} }]
+}
 
 # ---------------------------------------------------------------------------
 # Partition pin edges
