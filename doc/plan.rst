@@ -365,15 +365,15 @@ FIFO sit above the SRAMs, and the link side at the leg's east edge under the
 DP pins.
 
 The top routes to M7, with the buses on M6 along the strip and over the bus
-band and on M7 up the leg, and its grid on M8 and M9. The top's supply
-connections to a partition are made south of the bus band, and M5 to M7 straps
-cross the SRAMs' M4 supply stripes. No supply via stack from M5 to M8 stands
-in the bus band, because each stack closes the M6 tracks under its M8
-strap. The bus strip keeps its stacks, since its cells have no other feed
-than the M2 rails. No M5 strap runs in the port strip under a
-partition, so that the partition's M5 pins on its south edge are reached
-from below. The DP pins stand 0.1 um inside the notch's west edge, since the
-router treats the outside of the die as metal.
+band and on M7 up the leg, and its grid on M5 to M9. The top's supply
+connections to a partition are made south of the bus band, from M6 straps
+to the partition's M5 pins, and the M5 straps cross the SRAMs' M4 supply
+stripes. No M6 strap and no supply via from M5 to M6 stands in the bus band,
+because they would close the M6 tracks of the buses. The bus strip keeps its
+straps, since its cells have no other feed than the M2 rails. No M5 strap
+runs in the port strip under a partition, so that the partition's M5 pins on
+its south edge are reached from below. The DP pins stand 0.1 um inside the
+notch's west edge, since the router treats the outside of the die as metal.
 
 6.3 Power
 ---------
@@ -385,6 +385,37 @@ the bump's net under the pad as its sources. Because the drops of the two levels
 shared as 0.5% in the partition and 2.5% at the top, with 4 mW for each
 SRAM. Eight SRAMs in one block would draw 4.2 W/mm2, which the logic band
 between the rows spreads.
+
+The top's grid is listed below. Every supply connection joins adjacent
+layers. A stack from M5 straight to M8 would leave M6 and M7 pads as tall as
+the M8 strap and one cut wide, and the kit allows M6 at most 0.64 um in its
+cross direction and wants 11 nm of M7 around each V7 cut on two opposite
+sides. The M6 and M7 straps therefore stay below 0.64 um, and each lies under
+the M8 or M9 strap of its own net.
+
+=======  ===========  ==========  ============  ======================================
+Layer    Direction    Width (um)  Pitch (um)    Role
+=======  ===========  ==========  ============  ======================================
+M1, M2   horizontal   0.018       0.54          cell rails
+M5       vertical     0.12        5.4           feeds the rails, crosses SRAM stripes
+M6       horizontal   0.288       10.8          joins M5, M7 and the partitions' pins
+M7       vertical     0.288       10.8          joins M6 and M8
+M8       horizontal   1.6         10.8          spreads current along the legs
+M9       vertical     1.6         10.8          supply pins, fed at the bumps
+=======  ===========  ==========  ============  ======================================
+
+The widths follow from the budget. At the top's 101 mW (sign-off power of
+run 13) and 0.7 V, the top draws about 145 mA on each rail, most of it in
+the west leg, where the eight SRAMs draw 5.7 mA each. A 1.6 um M9 strap has
+0.25 ohm/um at the 0.4 ohm a square that sign-off takes for M9, and a point
+midway between two bumps of its rail is 25 um from each. A strap that
+collects a uniform current i per um then drops i x 0.25 x 25 x 25 / 2, so
+the 17.5 mV budget allows about 0.22 mA per um of strap, and with one strap
+of each rail every 10.8 um, about 20 uA per um2 of core. The SRAM band draws
+less than half of that. The M8 and M9 straps are those of the grid that
+measured 2.42% in run 13, and the M6 and M7 straps are added in parallel with
+the stacks that they replace, so the grid carries at least as much current
+per um of the leg as before.
 
 7 Test
 ======
