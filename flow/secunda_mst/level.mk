@@ -32,4 +32,8 @@ secunda_mst_GDS_FILES := $(BUILD)/hdmi_port/final.gds
 # of the tree, so it is an input of both stages. The chains are stitched
 # again by region behind the tree.
 secunda_mst_HOOKS := flow/top_trunk.tcl flow/scan_restitch.tcl
-secunda_mst_SCAN_ARGS := --macro $(BUILD)/hdmi_port/final.v --model model/fakeram_256x64.sv
+
+# The scan check of the top also writes the chain table of the integration
+# notes.
+secunda_mst_SCAN_ARGS := --macro $(BUILD)/hdmi_port/final.v --model model/fakeram_256x64.sv \
+                         --table doc/scan_chains.rst
