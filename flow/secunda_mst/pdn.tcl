@@ -90,12 +90,17 @@ foreach x $partition_x {
 # connection is between adjacent layers. A stack from M5 straight to M8
 # leaves M6 and M7 pads as tall as the M8 strap and only one cut wide, which
 # breaks the M6 width and V7 enclosure rules. The M6 and M7 straps sit under
-# the M8 and M9 straps of the same net.
+# the M8 and M9 straps of the same net. With 0.288 um M6 straps the SRAMs
+# sat 2.63% below the supply, because each crossing of an M5 and an M6
+# strap held one or two cuts. The M6 straps are 0.544 um, the widest odd
+# multiple of the minimum below the kit's 0.64 um, so every crossing holds
+# twice the cuts. The M7 straps stay at 0.288 um, the length of the kit's
+# bar cut, which the V6 rules want as wide as the M7 above it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.512 -pitch 10.8 -offset 2.656
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 2.256 -pitch 10.8 -offset 2.528
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.512 -pitch 10.8 -offset 2.656
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.2   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.2   -pitch 10.8 -offset 2.0
