@@ -188,18 +188,18 @@ M9      vertical    1.6    10.8   1.2      ``VSS`` x 3.08, ``VDD`` x 5.88,
 
 The rails join the M5 straps through stacked vias, and above M5 each
 connection joins adjacent layers, M5 to M6, M6 to M7, M7 to M8 and M8 to
-M9. The M9 straps are the supply pins, 45 of each net across the south
-leg, and the chip's grid meets the block on them at the bumps of section
-3.2. The pin shapes written for ``VDD`` and ``VSS`` cover each M9 strap
-from y 1.071 to 111.590, the height of the south leg. The straps of the
-west leg run on to y 280.539 as strap metal of the same net.
+M9. The M9 straps are the supply pins, 45 of each net, and the chip's grid
+meets the block on them at the bumps of section 3.2. Each pin shape covers
+its whole strap, from y 1.071 to 111.590 across the south leg, and to
+y 280.539 for the nine straps of each net that run up the west leg.
 
 The partition's grid has rails on M1 and M2 under every row and vertical
 M5 straps, 0.12 um wide at a 5.4 um pitch, ``VSS`` at x 2.28 and ``VDD`` at
 x 2.472 from its own origin, from y 1.057 to 92.903. These straps are its
 supply pins, and the top joins them from its M6 straps south of the bus
-band. The top has no M6 strap and no supply via in the bus band, the 35 um
-over the north of the partition row, which its write buses take.
+band. The top has no M6 or M7 strap and no supply via in the bus band, the
+35 um over the north of the partition row, which its write buses take, and
+its M7 straps start 1.08 um north of the partitions' north edge.
 
 3.2 Bumps
 ---------
@@ -566,10 +566,12 @@ top's SS and FF Liberty views and every SS or FF figure of a path through
 an SRAM are estimates. The top's TT view rests on the SRAM's typical view
 at its own corner.
 
-The abstract LEF is written over the bounding box. The view written from
-the layout of Run 13 has a size of 484.542 x 281.610 um and obstructions on
-every layer from M1 to M9 and Pad over the whole box, the notch included,
-and its ``VDD`` and ``VSS`` pins are the M9 shapes of section 3.1.
+The top's abstract LEF has the bounding box as its size, 484.542 x
+281.610 um. Its obstructions cover every layer from M1 to M9 and Pad over
+the two rectangles of the L only, the south leg (0 to 484.542 by 0 to
+112.590) and the west leg (0 to 100.008 by 112.590 to 281.610), so the notch
+stays free for the PHY. Its ``VDD`` and ``VSS`` pins are the M9 shapes of
+section 3.1.
 
 8.2 Accuracy of the partition's view
 ------------------------------------
@@ -592,11 +594,6 @@ The items below are open or were not checked.
   yet, so its DRC, IR drop and timing are open.
 - **Top cells.** The top has 38,677 cells at synthesis against the plan's
   bar of 32,000. The sign-off size check allows 1.5 times that and passes.
-- **Abstract LEF of the top.** Its obstructions cover the notch on every
-  layer (section 8.1), so the PHY cannot be placed in the notch against
-  this view. The chip must take the L from the DEF or the GDS until the
-  abstract is written with the L as its outline. Its supply pins cover the
-  M9 straps over the south leg only.
 - **SRAM.** ``fakeram_256x64`` stands in for the SRAM. A real SRAM must
   match its footprint and pins, and needs layout, Liberty at SS and FF and
   a power figure in place of the assumed 4 mW.
