@@ -178,7 +178,7 @@ Layer   Direction   Width  Pitch  Spacing  Strap centres
 M1, M2  along rows  0.018  0.54   0.252    every row boundary
 M5      vertical    0.12   5.4    0.072    ``VSS`` x 2.28, ``VDD`` x 2.472,
                                            then every 5.4
-M6      horizontal  0.288  10.8   2.512    under the M8 strap of its net
+M6      horizontal  0.544  10.8   2.256    under the M8 strap of its net
 M7      vertical    0.288  10.8   2.512    under the M9 strap of its net
 M8      horizontal  1.6    10.8   1.2      ``VSS`` y 3.08, ``VDD`` y 5.88,
                                            then every 10.8

@@ -391,14 +391,18 @@ layers. A stack from M5 straight to M8 would leave M6 and M7 pads as tall as
 the M8 strap and one cut wide, and the kit allows M6 at most 0.64 um in its
 cross direction and wants 11 nm of M7 around each V7 cut on two opposite
 sides. The M6 and M7 straps therefore stay below 0.64 um, and each lies under
-the M8 or M9 strap of its own net.
+the M8 or M9 strap of its own net. The M6 straps are 0.544 um wide, the
+widest odd multiple of M6's minimum width below the limit, so that every
+crossing with an M5 strap holds two rows of cuts. The M7 straps are
+0.288 um wide, the length of the kit's bar cut, which the V6 rules want as
+wide as the M7 strap above it.
 
 =======  ===========  ==========  ============  ======================================
 Layer    Direction    Width (um)  Pitch (um)    Role
 =======  ===========  ==========  ============  ======================================
 M1, M2   horizontal   0.018       0.54          cell rails
 M5       vertical     0.12        5.4           feeds the rails, crosses SRAM stripes
-M6       horizontal   0.288       10.8          joins M5, M7 and the partitions' pins
+M6       horizontal   0.544       10.8          joins M5, M7 and the partitions' pins
 M7       vertical     0.288       10.8          joins M6 and M8
 M8       horizontal   1.6         10.8          spreads current along the legs
 M9       vertical     1.6         10.8          supply pins, fed at the bumps
@@ -413,9 +417,11 @@ collects a uniform current i per um then drops i x 0.25 x 25 x 25 / 2, so
 the 17.5 mV budget allows about 0.22 mA per um of strap, and with one strap
 of each rail every 10.8 um, about 20 uA per um2 of core. The SRAM band draws
 less than half of that. The M8 and M9 straps are those of the grid that
-measured 2.42% in run 13, and the M6 and M7 straps are added in parallel with
-the stacks that they replace, so the grid carries at least as much current
-per um of the leg as before.
+measured 2.42% in run 13, so the grid carries at least as much current per
+um of the leg as before. The cuts between M5 and M6 then decide the drop at
+the SRAMs. With 0.288 um M6 straps the grid held 3,918 of them, and the SRAM
+at the leg's west edge sat 2.63% below the supply. With 0.544 um straps it
+holds 13,263, and the drop is 2.42% (run 16).
 
 7 Test
 ======
