@@ -170,8 +170,11 @@ written, and the specification was changed.
      - high
      - All gates open with region resets asserted during core reset and four
        cycles after.
-     - Four-state simulation of the project's own (no unknown control output
-       after reset), and the idle link check in every ``secunda_mst`` run.
+     - Assertion ``gate_open_after_reset`` in every regional gate, run in
+       every ``secunda_mst`` run and in the four-state check, which fails on
+       the spoiled copy ``tests/cases/xcheck_gates_closed_reset.patch``
+       (gates closed in reset); four-state simulation of the project's own
+       (no unknown control output after reset), and the idle link check.
    * - S5
      - When rx_clk stops the port stays reported as locked and a reset pulse
        is lost.

@@ -244,10 +244,10 @@ Power of each SRAM, assumed        4 mW, 32 mW for all eight
 
 The SRAM power is an assumption of the specification, not a figure of the
 SRAM's views, so the top's drop is an estimate. The drops measured on each
-level are recorded in *Run 10: partition to GDS and sign-off* and in
-*Run 13: top sign-off*. Run 13 was made on the grid before its M6 and M7
-straps, and the grid of section 3.1 has no recorded drop yet. The workload
-power of the partition is 2.85 mW in Run 10.
+level are recorded in *Run 17: release 1.0, make signoff from a clean
+checkout*: 0.18% in the partition, and 2.42% on VDD and 2.09% on VSS at the
+top, both at the SRAM on the west leg's edge. The workload power is
+2.85 mW for the partition and 101.0 mW for the top in the same run.
 
 4 Clocks
 ========
@@ -578,30 +578,46 @@ section 3.1.
 
 The top is signed off with the partition's Liberty view in place of its
 netlist. The view is compared with flat timing at every partition pin in
-*Run 15: partition timing view against flat timing*.
+*Run 15: partition timing view against flat timing*, on the layout of
+Run 13. With the same parasitics, timing with the view and flat timing
+agree to 0.01 ps on the worst path. The differences at the 1,389 partition
+pins that are timed against their clock in ``func`` are listed below, view
+minus flat, where a positive figure means that the view is optimistic.
+
+========================  ================  ======  ===========
+Corner, parasitics        Range (ps)        Median  95% within
+========================  ================  ======  ===========
+SS, sign-off extraction   +1.3 to -9.6      -1.8    3.5
+SS, flow's SPEF           +0.2 to -3.3      -0.4    1.0
+FF, sign-off extraction   +0.5 to -6.7      -0.9    1.6
+========================  ================  ======  ===========
+
+The reset pins are bounded with clock latency ignored, and the view's arcs
+carry the partition's own insertion, so there the view differs from flat
+timing by up to 147 ps at SS, with at least 372 ps of flat slack left. The
+view is written in ``func`` only, so ``shift`` paths through the partition
+are best timed flat.
 
 9 Open items
 ============
 
 The items below are open or were not checked.
 
-- **Top sign-off.** The recorded sign-off of the top (*Run 13: top sign-off*)
-  fails DRC only, at the supply via stacks of the grid it was built with,
-  and the deck ran on 285 of the die's 1,421 windows. The grid has since
-  been built with straps on every layer from M5 to M9 (section 3.1). The
-  layout with this grid, with the top's chains stitched again by region and
-  with one hold repair on extracted wires, has no recorded sign-off run
-  yet, so its DRC, IR drop and timing are open.
-- **Top cells.** The top has 38,677 cells at synthesis against the plan's
-  bar of 32,000. The sign-off size check allows 1.5 times that and passes.
+- **core_clk insertion.** Flat run flat-caf30527 of the release layout
+  reads 602.9 ps at SS against the 595 ps limit, at the falling edge of the
+  29 scan lockup latches of the top's chains. Every flop and SRAM is
+  reached by 569.8 ps. The chip should count the latches' falling edge when
+  it balances its clock against the block's insertion in shift.
+- **Global overflow.** The top's global route ends 2 tracks over its
+  adjusted capacity. Detailed routing leaves no marker.
+- **Top cells.** The top has 38,685 cells at synthesis, near its planned
+  39,000 and above the specification's ceiling of 32,000. The sign-off size
+  check allows 1.5 times the ceiling and passes.
 - **SRAM.** ``fakeram_256x64`` stands in for the SRAM. A real SRAM must
   match its footprint and pins, and needs layout, Liberty at SS and FF and
   a power figure in place of the assumed 4 mW.
-- **Clock figures.** The Secunda-MST clock figures come from the layout of
-  Run 13. No flat run of the newest layout is recorded.
 - **Scan.** Only shift is constrained and simulated. Capture timing, test
   patterns and test coverage were not produced.
 - **Antenna.** The kit has no antenna rules, so no antenna check was made.
 - **Hand-off views.** No run of the project reads the hand-off views back
-  into a chip-level flow, and ``make signoff`` has not been run in one go
-  from a clean checkout.
+  into a chip-level flow.
