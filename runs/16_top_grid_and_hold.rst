@@ -78,7 +78,7 @@ of the last step of this run.
 ===================================  ===========  ==================
 Figure                               Run 13       This run
 ===================================  ===========  ==================
-Lockup latches                       0            30
+Lockup latches                       0            29
 Hold buffers behind the tree         8,372        1,649
 Hold buffers at global routing       6,381        none (no repair)
 Hold buffers on extracted wires      8,062        964

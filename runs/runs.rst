@@ -34,14 +34,21 @@ Run    Level        Change                               Stage      WNS (ps)    
 12     secunda_mst  strip without vias, pins inset       route      met          0            -23.7       97        0    n/r
 12     secunda_mst  strip vias back, north pin gaps      route      +21.6        0            +3.5        177       0    n/r
 13     secunda_mst  IR fixes, region balance on wires   sign-off   +30.4        0            +11.3       82        791  38.6%, 69,357 cells
+14     secunda_mst  hold buffers by class, restitch     tree       +67.1        0            +10.1       n/r       n/r  1,623 hold buffers
+16     secunda_mst  M5 to M9 grid, 0.288 um M6          sign-off   +85.7        0            +7.8        5         0    IR 2.62%
+16     secunda_mst  M7 out of the band, 0.544 um M6     route      +41.5        0            +12.3       2         0    2,612 hold buffers
+17     hdmi_port    release, clean make signoff         sign-off   +305.2       0            +13.6       0         0    63.5%, 18,617 cells
+17     secunda_mst  release, clean make signoff         sign-off   +23.9        0            +7.0        2         0    37.5%, 48,837 cells
 =====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
 
 Runs 05 and 09 are mutation runs of the testbenches and have no layout
-figures. From run 10 on, a row at the sign-off stage gives the sign-off
+figures, and run 15 compares the partition's timing view with flat timing
+on the layout of run 13. From run 10 on, a row at the sign-off stage gives the sign-off
 command's figures, and a row at the route stage the flow's own figures or
 those of flat timing where that was run: the second row of run 12 is from
 the top's first sign-off run, the third from flat run flat-70803e37. Hold
 there is the worst over SS and FF, and overflow is the global route's after
-its repairs. Run 07 was placed from the working tree that became commit
+its repairs; from run 16 on the top has no repair at global routing, so
+overflow is that of its only global route. Run 07 was placed from the working tree that became commit
 0826a7d, and run 08 from a clean checkout of commit 83423ba. Hold is with ideal clocks
 where it was reported.

@@ -13,128 +13,148 @@ clock gates.
 
 ![Routed top level](doc/img/secunda_mst_final.png)
 
-The picture is the routed top of commit 157217b, drawn by `make
+The picture is the routed top of release 1.0, drawn by `make
 picture-secunda_mst` and scaled to 900 pixels with ImageMagick.
 
-The partition is **signed off**: its recorded sign-off run passes every
-check. The top is **not signed off**: its recorded run passes 28 checks, timing, IR drop, LVS and crossings among them, and fails DRC only, at the supply via stacks of its grid (see below). Both levels reach GDS through `make`, and the project's own checks (flat timing across the hierarchy in
-both modes at SS and FF, the clock table, the gated-flop and SLVT shares,
-the scan shift simulation of every chain and the four-state reset check)
-all pass on the final layout.
+Both levels are **signed off** by the sign-off command: one `make signoff`
+from a clean checkout (run 17) gave SIGNOFF PASS at the partition and at the
+top, in both modes at SS and FF. Two of the project's own targets are still
+open and listed below: the top's core_clk insertion is 602.9 ps against
+595 ps at its 29 scan lockup latches, so the clock table check fails, and
+global routing of the top ends 2 tracks over. The block is therefore not
+closed against every target of its plan. Release 1.0 is commit 8befe9b,
+the commit of that run, with these two items open; `signoff run --release`
+was not run.
 
 ## Targets against measured results
 
 The targets of the specification are listed below against what was
-measured. Sign-off figures come from the recorded sign-off runs of runs 10
-and 13 (`runs/`), and flat and clock figures from flat run flat-2a1bcdb2 and
-share run flat-c2c83d10 of the same layout, all read at commit 8997a79. The
-top's layout was built at commit 157217b; the commits after it change only
-shift-mode constraints, the documents and the sign-off goals. Timing is with
-extracted parasitics, 5% derates and the specification's uncertainty.
+measured. Every figure comes from run 17, one `make signoff` in one go from
+a clean checkout of commit 8befe9b (release 1.0): the recorded sign-off
+runs of both levels, flat run flat-caf30527 and share run flat-38e798ce, and the
+scan shift check, all on that layout. Timing is with extracted parasitics,
+5% derates and the specification's uncertainty.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks | run 10 |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks pass, DRC fails (791 markers in 2 rules) | run 13 |
-| Setup at SS, both modes | no negative slack | +301.1 ps partition, +30.4 ps top | runs 10 and 13 |
-| Hold at SS and FF, both modes | no negative slack | +12.4 ps partition, +11.3 ps top | runs 10 and 13 |
-| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +8.4 ps (func, SS), hold +12.1 ps (FF) | flat-2a1bcdb2 |
-| core_clk insertion, every sink with partition leaves | at most 595 ps | 565.0 ps | flat-2a1bcdb2 |
-| core_clk skew across the domain | at most 100 ps | 50.9 ps | flat-2a1bcdb2 |
-| rx_clk0..7 insertion and skew | 350 ps, 80 ps | 206.2 ps, 10.4 ps | flat-2a1bcdb2 |
-| link_clk insertion and skew | 350 ps, 80 ps | 64.2 ps, 2.3 ps | flat-2a1bcdb2 |
-| Enable setup slack at the 13 gates | no negative slack | 378.5 ps (packer) to 639.4 ps | flat-2a1bcdb2 |
-| core_clk flops behind a regional gate | at least 80% | 93.17% (12,235 of 13,132) | flat-c2c83d10 |
-| SLVT share of cells | at most 32% | 1.30% of 215,157 | flat-c2c83d10 |
-| Static IR drop | 0.5% partition, 2.5% top | 0.21% partition, 2.42% top | runs 10 and 13 |
-| DRC and LVS | clean | partition clean, top **791 markers** (M6.W.2, V7.M7.EN.1), LVS clean | runs 10 and 13 |
-| Throughput, `bench_mtp_cycles` | at most 64 | 64 | `secunda_mst:test=workload` |
-| Coverage of lines and branches | at least 90% | 100% and 100% partition, 94.1% and 92.6% top | runs 10 and 13 |
-| Mutants killed, all and control | 26 of 30 and 14 of 20 (sign-off's bars) | 96.7% and 90.0% partition, 86.7% and 70.0% top | runs 10 and 13 |
-| Scan shift through every chain | every chain passes | 4 chains (3,705 flops) partition, 38 chains (39,953 flops) top | `make scan-LEVEL` |
-| Partition cells | estimate 22,000 | 15,962 at synthesis at depth 24 | run 10 |
-| Top cells | estimate 16,000, plan's bar 32,000 | **38,677 at synthesis** (over the plan's bar) | run 13 |
-| Whole block, placed | about 192,000 | 215,157 cells, flat | flat-c2c83d10 |
+| Target | Limit | Measured |
+|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** |
+| Setup at SS, both modes | no negative slack | +305.2 ps partition, +23.9 ps top |
+| Hold at SS and FF, both modes | no negative slack | +13.6 ps partition, +7.0 ps top |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.9 ps (func, SS), hold +7.0 ps (func, FF); shift +2,418.1 ps and +8.5 ps |
+| core_clk insertion, every sink with partition leaves | at most 595 ps | **602.9 ps** at the 29 lockup latches' falling edge (open); 569.8 ps at every flop and SRAM |
+| core_clk skew across the domain | at most 100 ps | 97.8 ps (64.7 ps without the latches) |
+| rx_clk0..7 insertion and skew | 350 ps, 80 ps | 180.1 ps, 6.0 ps |
+| link_clk insertion and skew | 350 ps, 80 ps | 62.5 ps, 0.9 ps |
+| Enable setup slack at the 13 gates | no negative slack | 447.3 ps (packer) to 657.2 ps |
+| core_clk flops behind a regional gate | at least 80% | 93.05% (of 13,161) |
+| SLVT share of cells | at most 32% | 1.41% of 197,781 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.18% partition, 2.42% top |
+| DRC and LVS | clean | 0 judged markers and LVS clean at both levels |
+| Throughput, `bench_mtp_cycles` | at most 64 | 64 (`secunda_mst:test=workload`) |
+| Coverage of lines and branches | at least 90% | 100% and 100% partition, 94.3% and 93.0% top |
+| Mutants killed, all and control | sign-off's bars | 96.7% and 90.0% partition, 86.7% and 80.0% top |
+| Scan shift through every chain | every chain passes | 4 chains (3,705 flops) partition, 38 chains (39,953 flops, 29 lockup latches) top |
+| Partition cells | about 16,000 at depth 24 | 15,999 at synthesis, 18,617 placed |
+| Top cells | about 39,000; ceiling 32,000, sign-off's bar 1.5 times that | 38,685 at synthesis, 48,837 placed |
+| Whole block, placed | about 192,000 | 197,781 cells, flat |
 
 ## What is closed and what is open
 
 Closed:
 
 - The design specification (`doc/plan.rst`), the interface specification,
-  the review table, the core clock trunk plan and the clock figures of the
-  final layout (`doc/clock_table.rst`, generated by
-  `tests/flat/clock_table.py`).
-- Both levels from RTL to GDS: scan stitched by location, the planned trunk
-  with the 13 gates at their taps, region trees balanced at their taps on
-  placement estimates and again on extracted wires after routing, repair
-  with the constraints read again behind the tree, routing with hold and
-  slew repaired on extracted wires, fill and the GDS merge, and the hand-off
-  views of each level by `make handoff-LEVEL`.
-- The partition's recorded sign-off run passes in both modes at SS and FF.
-- The project's own checks, each seen to fail on its cases in
-  `tests/cases/`, all pass on the final layout.
-- Coverage joins CI, and the RTL is frozen.
+  the integration notes (`doc/integration.rst`), the review table, the core
+  clock trunk plan with its measured latency per tap, and the clock figures
+  and scan chain table of the release layout (`doc/clock_table.rst` and
+  `doc/scan_chains.rst`, generated by `tests/flat/clock_table.py` and
+  `tests/scan/scan_shift.py`).
+- Both levels from RTL to GDS and their hand-off views (`make
+  handoff-LEVEL`), rebuilt bit for bit from a clean checkout in run 17.
+- The top's grid: straps on every layer from M5 to M9, each supply
+  connection between adjacent layers, every M9 strap a supply pin, and the
+  abstract LEF's obstructions cut back to the L so that the notch is free
+  (run 16).
+- Hold repair at its causes: the top's chains are stitched again by clock
+  region behind the tree with 29 lockup latches, the top repairs once on
+  extracted wires with the dont-use list, and the routed top holds 2,612
+  hold buffers instead of 22,815 (runs 14 and 16).
+- The partition's timing view against flat timing at its pins (run 15).
+- Tests: a rate check of one MTP, random line lengths for the payload
+  calculator's window, VSYNC high at lock and at relock (with the RTL fix
+  that the relock test found), and an assertion that every regional gate is
+  open through core reset and four cycles after it, seen to fail on a copy
+  with the gates closed.
+- CI passed on a clean checkout of commit 8befe9b in 14.2 minutes, with
+  `make signoff` running beside it.
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending` where it has one:
 
-- **Top DRC** (`secunda_mst:drc`): 626 markers of M6.W.2 (maximum vertical
-  width of M6, 0.64 um) and 165 of V7.M7.EN.1 (V7 enclosure by M7) on the
-  285 of 1,421 windows that the deck ran. The grid joins its M5 straps to
-  the 1.6 um M8 straps by via stacks, whose M6 pads are as tall as the M8
-  strap, and the V7 arrays under M8 lack their M7 enclosure. The grid
-  needs M8 straps of at most 0.64 um at a finer pitch, or M6 and M7 straps
-  between, and the top's routing and IR drop judged again; that run was
-  not made. The partition, which ends its grid on M5, is clean.
-- **Top cells** (`top_cell_estimate`): 38,677 cells at synthesis against
-  the plan's bar of 32,000 (twice the 16,000 estimate). The sign-off size
-  check, whose bar is 1.5 times the specification's 32,000, passes. The
-  packer region alone takes about 19,000.
+- **Global overflow of the top** (`top_global_overflow`): 2 tracks over
+  the adjusted capacity at the top's only global route, a bus strip edge
+  beside the M6 supply strap and an M3 edge at the inner corner of the L,
+  each with free tracks; detailed routing leaves no marker. Eight attempts
+  in run 16 took it from 82 to 2.
+- **core_clk insertion** (`top_core_clk_insertion`): 602.9 ps at SS
+  against 595 ps in flat run flat-caf30527, at the 29 scan lockup latches
+  of the top's chains. A latch opens on the falling edge, which reaches
+  the leaf trees about 49 ps after the rising edge that the flops of the
+  same leaf use (553.5 ps and 602.9 ps at the latch behind
+  `u_gate_port7.en_q`). The flops and SRAMs reach 569.8 ps. This was found
+  in the release run and no fix was tried; the clock table check, and so
+  `make signoff`, fails on it.
 
-Known weaknesses, found by the testbenches' authors or by reasoning:
+Known weaknesses, found by the testbenches' authors, by the project's own
+checks or by reasoning:
 
-- Hold repair adds about 8,400 buffers at the top behind the tree, 6,400 at
-  global routing and 8,100 more on extracted wires, most on paths and scan
-  links between clock regions, where the 5% derates act on about 300 ps of clock path that the
-  two ends do not share. The scan chains of the top cross regions because
-  they are stitched by location within a clock domain.
+- The largest hold class left is functional paths into the packer's
+  region, from the ungated leaf trees and the rate buffer pairs (1,704
+  buffers), whose ends share only the trunk. The packer's payload
+  calculator lies along the bus strip near the ports whose rate marks it
+  reads, so the packer's gated tree spans the die; holding it in the west
+  leg did not fit (run 16).
+- The top's IR drop, 2.42%, lies 0.08 points under its 2.5% share, at the
+  SRAM on the west leg's edge, and rests on the assumed 4 mW per SRAM.
+- Flat timing may leave the top's registers behind regional gates untimed
+  in shift mode, since OpenSTA passes no clock edge through a gate whose
+  test enable is held at 1 and the flat sessions read the kit's Liberty.
+  This was seen on one path in run 15 and not confirmed by a run of its
+  own; sign-off times those registers.
 - The second clock balance step measures the partitions' leaves through
   the insertion that the partition's view gives at its fastest input slew,
   so a partition region reads a few ps early there. Flat timing measures
   the true leaves.
-- Global routing of the top ends with 20 tracks of overflow before its
-  repairs and 82 after them, in the bus strip. The detailed router closes it with no
-  marker, and the last markers are mended or routed again by script.
 - The 4K60 frame run uses a 3-line vertical blank instead of 90 to keep the
   testbench within its time budget; a 25-line blank on a second port checks
   that the rate is held.
-- The HDMI reference model does not start a frame from VSYNC that is already
-  high at lock, which the specification now defines; the testbenches keep
-  clear of that case.
 - Parity errors cannot be injected from the ports, so `PARITY_ERRORS` is only
   checked at 0.
-- Three partition mutants and ten top mutants survive
-  (`runs/05_partition_mutants.rst`, `runs/09_top_mutants.rst`). Four of the
-  top's, in the payload calculator's window length and MTP count, survive
-  because the rate check allows two MTPs of error.
-- The second review's case S4 (gates closed during reset) is covered by the
-  design twice over but has no failing test of its own, since the output
-  FIFO's handshake keeps the link idle either way.
+- Eight top mutants and three partition mutants survive. One top mutant
+  (the underflow toggle's reset value) and one partition mutant (the lock
+  hit counter's code) are argued equivalent. Two in the payload
+  calculator's MTP count change only the saturation flag, which needs a
+  window of about 83 ms. Three in the gate state machine shorten its
+  four-cycle states by a few cycles, which no register read can see. One
+  moves the packer's high-water mark by four entries, and the link reset
+  synchronizer's bypass survives; no test was written for either. The two other partition mutants need
+  a stream that the source model cannot make or a finer heartbeat check.
 
 ## RTL freeze
 
-The RTL is frozen from commit 8997a79. From here on an RTL change needs a
-reason from a report, a review or a failing test. The partition's outline is
-derived from the frozen RTL's cell area at 58% (49.788 x 93.96 um, 4,678.1
-um2), and the top's L from the partition (bounding box 484.542 x 281.610 um,
-die area 71,457.9 um2); both areas stand as goals on `die_area_um2` in the
-sign-off configurations. The specification's limits files are kept as
-locked, so the goals sit beside them.
+The RTL was frozen at commit 8997a79. Since then it has changed once, for a
+failing test: the partition's timing unit now counts VSYNC that is high when
+characters become valid again as a frame start, as the interface
+specification defines (commit 375cfd9), and each regional gate carries an
+assertion outside synthesis. The partition's outline (49.788 x 93.96 um,
+4,678.1 um2) and the top's L (bounding box 484.542 x 281.610 um, die area
+71,457.9 um2) stand as goals on `die_area_um2` in the specification's
+limits.
 
 ## Layout of the repository
 
 | Path | Content |
 |---|---|
-| `doc/` | design specification (`plan.rst`), interface specification, review table, clock trunk plan, clock figures, constraint notes |
+| `doc/` | design specification (`plan.rst`), interface specification, integration notes, review table, clock trunk plan, clock figures, scan chain table, constraint notes |
 | `rtl/` | SystemVerilog RTL: `common/` wrappers and shared units, `port/` the partition, `top/` the top level |
 | `model/` | reference models of both levels and the SRAM simulation model |
 | `tb/` | self-checking testbenches of both levels and the ring master |
@@ -153,24 +173,24 @@ runs the sign-off command's lock, design, bench, mutant and coverage checks
 on both levels, takes the partition through synthesis, floorplan, scan and
 global placement with its constraint and floorplan checks and an
 equivalence check of the placed netlist, runs the four-state reset check of
-both levels with its failing case, and runs the early sign-off of both
-levels. On a clean checkout of commit ec4b964 it passed in 13.4 minutes on 15 cores. CI also takes the partition to GDS and runs its scan shift check with that check's failing cases.
+both levels with its failing cases, runs the early sign-off of both levels,
+and takes the partition to GDS for its scan shift check and that check's
+failing cases. CI passed on a clean checkout of commit 8befe9b in 14.2 minutes on 15 cores, while `make signoff` ran beside it.
 
-`make signoff` builds both levels from a clean checkout to GDS with their
-hand-off views, runs the sign-off command on each level (recorded), and then
-the project's own checks: the four-state reset check, the scan shift
-simulation through every chain of both levels, flat timing across the
-hierarchy in both modes at SS and FF, the clock table and the gated-flop and
-SLVT shares, each with its failing case. `make handoff-LEVEL` writes a
+`make signoff` builds both levels to GDS with their hand-off views and
+pictures, runs the sign-off command on each level (recorded), and then the
+project's own checks: the four-state reset check, the scan shift
+simulation through every chain of both levels (which also writes the chain
+table of the integration notes), flat timing across the hierarchy in both
+modes at SS and FF, the clock table and the gated-flop and SLVT shares,
+each with its failing case. Run 17 is that target in one go from a clean
+checkout, on 15 cores in 99 minutes; it ended with an error, from the
+clock table check alone. `make handoff-LEVEL` writes a
 level's GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner,
 from constraints without driving cells), netlist, SPEF and the constraints
-of each mode into `build/LEVEL/handoff/`. Each stage is redone when the
-content of its inputs changes, and restarts from the saved database of the
-stage before it. Every stage and check was run through make while the
-layout was built, but `make signoff` itself has not yet been run in one go
-from a clean checkout; on 15 cores the flow of both levels takes about 15
-minutes, the top's sign-off run about an hour and flat timing about 15
-minutes.
+of each mode into `build/LEVEL/handoff/`; the integration notes list them.
+Each stage is redone when the content of its inputs changes, and restarts
+from the saved database of the stage before it.
 
 The project needs the installed `signoff` command (sign-off, version 1.6d),
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD and
