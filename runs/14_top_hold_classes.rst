@@ -259,6 +259,9 @@ simulation on all 38 chains (39,953 flops), run from a scratch copy of the
 scan shift check that passes a latch from D to Q. The check in the
 repository stops at a latch and needs that change before the restitch can
 join the flow. Equivalence, sign-off and the flow's make targets were not
-run on the restitched design, and the restitch is not called from any flow
-script. The prototype's figures come from scratch databases. No file in
-``build/secunda_mst`` was written.
+run on the restitched design in this run. The prototype's figures come
+from scratch databases. No file in ``build/secunda_mst`` was written.
+
+The restitch and the check's pass through a latch joined the flow after
+this run, with each chain running out from its ports and back, and run 16
+records their effect.

@@ -107,9 +107,10 @@ Open, each with its row in `signoff/pending` where it has one:
 Known weaknesses, found by the testbenches' authors, by the project's own
 checks or by reasoning:
 
-- The largest hold class left is functional paths into the packer's
-  region, from the ungated leaf trees and the rate buffer pairs (1,704
-  buffers), whose ends share only the trunk. The packer's payload
+- The largest hold class left is functional paths between regions (1,704
+  of the 2,612 hold buffers), most of them into the packer's region from
+  the ungated leaf trees and the rate buffer pairs, whose ends share only
+  the trunk. The packer's payload
   calculator lies along the bus strip near the ports whose rate marks it
   reads, so the packer's gated tree spans the die; holding it in the west
   leg did not fit (run 16).
@@ -136,8 +137,9 @@ checks or by reasoning:
   window of about 83 ms. Three in the gate state machine shorten its
   four-cycle states by a few cycles, which no register read can see. One
   moves the packer's high-water mark by four entries, and the link reset
-  synchronizer's bypass survives; no test was written for either. The two other partition mutants need
-  a stream that the source model cannot make or a finer heartbeat check.
+  synchronizer's bypass survives; no test was written for either. The two
+  other partition mutants need a stream that the source model cannot make
+  or a finer heartbeat check.
 
 ## RTL freeze
 
