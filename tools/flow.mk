@@ -16,6 +16,10 @@ EQUIVALENCE_INPUTS := tools/eqcheck_job.yaml.in
 
 # One layout session on a script, and the stock flow run on the same tool.
 PNR_RUN  = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# Commands of the layout tool's own, which the flow's hooks call by procedure
+export PNR_COMMANDS := $(abspath tools/layout_commands.tcl)
+PNR_COMMAND_FILES   := tools/layout_commands.tcl
 PNR_VARS = OPENROAD_EXE=$(PNR_EXE)
 
 # ---------------------------------------------------------------------------
