@@ -118,12 +118,14 @@ endef
 # top's netlist is unchanged.
 sdc_files    = $(wildcard constraints/$(1)_*.sdc) constraints/common_margins.sdc
 views        = $($(1)_LEFS) $($(1)_LIBS_SS)
-layout_files = $($(1)_CONFIG) $($(1)_LAYOUT_FILES) $($(1)_HOOKS) $(LAYOUT_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
+layout_files = $($(1)_CONFIG) $($(1)_LAYOUT_FILES) $($(1)_HOOKS) $(LAYOUT_HOOKS) $(PNR_COMMAND_FILES) \
+               $(call sdc_files,$(1)) $(call views,$(1))
 level_lefs   = $(TECH_LEF) $(CELL_LEFS) $($(1)_LEFS)
 LAYOUT_HOOKS = flow/scan_trace.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/export_stage.tcl \
                flow/wire_rc.tcl
-clock_files  = $($(1)_CLOCK_FILES) $($(1)_HOOKS) $(CLOCK_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
-route_files  = $($(1)_ROUTE_FILES) $(ROUTE_HOOKS) $(call sdc_files,$(1)) $(call views,$(1))
+clock_files  = $($(1)_CLOCK_FILES) $($(1)_HOOKS) $(CLOCK_HOOKS) $(PNR_COMMAND_FILES) $(call sdc_files,$(1)) \
+               $(call views,$(1))
+route_files  = $($(1)_ROUTE_FILES) $(ROUTE_HOOKS) $(PNR_COMMAND_FILES) $(call sdc_files,$(1)) $(call views,$(1))
 CLOCK_HOOKS  = flow/post_cts.tcl
 ROUTE_HOOKS  = flow/route_finish.tcl flow/route_eco.tcl
 results      = $(abspath $(BUILD)/$(1)/orfs/results/asap7/$(1)/base)

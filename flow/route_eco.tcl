@@ -7,5 +7,5 @@
 # scan links between clock regions, and four nets over their slew limit,
 # where the flow's estimate had met both. They are repaired here on the
 # extracted wires, with 15 ps of hold in hand, and routed again.
-repair_routed_timing -hold_margin 15 -setup_margin 0 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source $::env(PNR_COMMANDS)
+layout_repair_routed 15

@@ -8,7 +8,8 @@
 # the routed database first. Where one stays, the nets that it names lose
 # their wires and are routed again from their guides, and any marker left
 # after that stops the flow here.
-set left [finish_route]
+source $::env(PNR_COMMANDS)
+set left [layout_finish_route]
 
 if {$left > 0} {
   set block [ord::get_db_block]
@@ -23,7 +24,7 @@ if {$left > 0} {
   }
   puts "route finish: $left markers left, [llength $nets] nets routed again"
   detailed_route {*}$::all_args
-  set left [finish_route]
+  set left [layout_finish_route]
 }
 
 if {$left > 0} {

@@ -289,11 +289,12 @@ foreach iterm $sinks {
 # ---------------------------------------------------------------------------
 # The trunk runs on M6 along the strip and M7 up the leg, at twice the
 # width and spacing, and its delay is estimated with those layers' values.
+source $::env(PNR_COMMANDS)
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach {name driver x y master} $plan {
   if {[string match clk_trunk_* $name]} {
     assign_ndr -ndr clock_trunk -net ${name}_out
-    set_net_routing -layers M6-M7 [get_nets ${name}_out]
+    layout_route_layers M6-M7 [get_nets ${name}_out]
   }
 }
 set_wire_rc -clock -layers {M6 M7}

@@ -9,5 +9,5 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Scan steps between clock regions pass lockup latches, so the routed
 # repair keeps the 10 ps hold margin of the repair behind the tree.
-repair_routed_timing -hold_margin 10 -setup_margin 0 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source $::env(PNR_COMMANDS)
+layout_repair_routed 10

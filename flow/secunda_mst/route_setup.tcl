@@ -7,7 +7,8 @@
 # partition against crosstalk, which no limit of the specification asks
 # for. In the first routed run that took 15,549 buffers, most of them in the
 # bus strip, whose global routes then overflowed.
-set_signoff_parts -noise_cures 0
+source $::env(PNR_COMMANDS)
+layout_repair_settings
 
 # The platform holds back a quarter of every layer from global routing. The
 # detailed router cleared the strip's 420 tracks of global overflow on M4 to
