@@ -168,7 +168,32 @@ is padded to it. The measured insertion and skew of each region, and the
 enable slack of each gate, are given in the Secunda-MST clock figures,
 section 2, with the run that each figure comes from.
 
-7 Enable path
+7 Falling edge and lockup latches
+=================================
+
+The tree builder and both balance steps equalize rising edges. Every SLVT
+buffer passes the falling edge 1 to 2.5 ps later than the rising edge at
+SS, so the falling edge at a leaf lags its rising edge by the sum over the
+cells in front of it. The port leaf trees lag most, by about 49 ps at SS,
+because their roots carry up to 18 balance pads behind the spine.
+
+The 29 scan lockup latches of the top's chains are negative-level latches,
+which open on the falling edge. Each latch therefore takes its clock from
+the lowest net of its launching flop's tree whose falling edge comes no
+later than the rising edge at that flop, and never from above the region's
+root. The latches' opening edges then lie inside the spread of the domain's
+flops. The clock figures list them apart from the flops and SRAMs of each
+region, at their opening edge, so that a region's own skew reads true.
+
+The SRAM clock pins of a rate-buffer pair sit on a branch of their own,
+which the tree builder grows near the root of the region's tree for macro
+pins. This was not planned. The SRAMs see the clock up to about 30 ps
+before the region's flops, which gives the read path that time and costs
+the same on the hold of the SRAM inputs, which the repair behind the tree
+covers. The spread of a pair region's flops alone is given in the clock
+figures, section 3.
+
+8 Enable path
 =============
 
 The enable flop is clocked by a leaf, which arrives later than the gate's

@@ -52,6 +52,36 @@ proc region_root {iterm} {
   return {}
 }
 
+# A lockup latch opens on the falling edge, which leaves each buffer of a
+# tree later than the rising edge that the tree builder balanced. The latch
+# therefore takes its clock from the lowest net of its flop's tree whose
+# falling edge comes no later than the flop's rising edge, never from above
+# the region's root.
+proc opening_net {flop} {
+  set clock [get_clocks -quiet [clock_port [$flop findITerm CLK]]]
+  set net [[$flop findITerm CLK] getNet]
+  if {$clock eq ""} {
+    return $net
+  }
+  set half [expr {0.5 * [get_property $clock period]}]
+  set target [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
+  for {set depth 0} {$depth < 24} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    set fall [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] arrival_max_fall]
+    set master [[$inst getMaster] getName]
+    if {$fall - $half <= $target || [string match ICG* $master] || [string match clk_leaf_* [$inst getName]] ||
+        ![string match BUF* $master]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
 # Members nearest first from a point, each step from the last one taken.
 proc nearest_order {members x y} {
   set order {}
@@ -388,8 +418,8 @@ dict for {domain indexes} $plan {
       [port_location $block "$::env(SCAN_OUT_PORT)\[$index\]"]]
 
     # A negative-level latch on the launching flop's clock holds each step
-    # into another region for half a period. It adds one sink to a leaf net
-    # that the tree builder has already sized.
+    # into another region for half a period. It adds one sink to a net of
+    # that flop's tree, which the tree builder has already sized.
     set previous [head_net $block "$::env(SCAN_IN_PORT)\[$index\]"]
     set last_flop NULL
     set steps 0
@@ -400,12 +430,13 @@ dict for {domain indexes} $plan {
         $latch setOrient [$last_flop getOrient]
         $latch setLocation [expr {round($x * $micron)}] [[$last_flop getBBox] yMin]
         $latch setPlacementStatus PLACED
-        [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
+        set clock_net [opening_net $last_flop]
+        [$latch findITerm CLK] connect $clock_net
         [$latch findITerm D] connect $previous
         set previous [odb::dbNet_create $block scan_lockup_${latches}_q]
         [$latch findITerm Q] connect $previous
-        puts [format "scan restitch: %s after %s, %.1f um to %s" [$latch getName] [$last_flop getName] \
-          [distance [location $last_flop] [location $inst]] [$inst getName]]
+        puts [format "scan restitch: %s after %s, %.1f um to %s, clock %s" [$latch getName] [$last_flop getName] \
+          [distance [location $last_flop] [location $inst]] [$inst getName] [$clock_net getName]]
         incr latches
         incr steps
       }

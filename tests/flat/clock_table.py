@@ -19,6 +19,8 @@ import flat_inputs as inputs
 TAG = "clock-table"
 CORNERS = ("SS", "FF")
 TOP_CLOCKS = ["core_clk", "link_clk"] + ["rx_clk%d" % port for port in range(8)]
+KINDS = ("flop", "macro", "latch")
+KIND_TEXT = {"flop": "flops", "macro": "SRAMs", "latch": "latches"}
 
 
 def read_table(path):
@@ -149,12 +151,14 @@ def main():
 
     region_rows = []
     order = sorted((name for name in regions if name != "leaf"), key=region_rank) + (["leaf"] if "leaf" in regions else [])
+    # Flops, SRAMs and latches of a region are listed apart, since a latch is
+    # timed at its opening edge and would otherwise set the region's spread.
     for name in order:
-        counts = {}
-        for row in regions[name]["SS"]:
-            counts[row["kind"]] = counts.get(row["kind"], 0) + 1
-        figures = [spread(regions[name].get(corner, [])) for corner in CORNERS]
-        region_rows.append((name, counts, figures))
+        for kind in KINDS:
+            rows_of = {corner: [row for row in regions[name].get(corner, []) if row["kind"] == kind]
+                       for corner in CORNERS}
+            if rows_of["SS"]:
+                region_rows.append((name, kind, [spread(rows_of[corner]) for corner in CORNERS]))
     core = {corner: [row for name in regions for row in regions[name].get(corner, [])] for corner in CORNERS}
     core_figures = {corner: spread(core[corner]) for corner in CORNERS}
     if core_figures["SS"][0] == 0:
@@ -205,10 +209,9 @@ def main():
     text += ["input " + line for line in sessions["SS"]["inputs"]]
     for figure, value, limit, verdict, where in rows:
         text.append("check %-32s %8.1f ps  %-8s %s  %s" % (figure.replace(" ", "_"), value, limit, verdict, where))
-    for name, counts, figures in region_rows:
-        text.append("region %-6s flops %5d sram %2d latch %2d  SS %6.1f %6.1f %6.1f  FF %6.1f %6.1f %6.1f" % (
-            name, counts.get("flop", 0), counts.get("macro", 0), counts.get("latch", 0),
-            *figures[0][1:], *figures[1][1:]))
+    for name, kind, figures in region_rows:
+        text.append("region %-6s %-7s %5d  SS %6.1f %6.1f %6.1f  FF %6.1f %6.1f %6.1f" % (
+            name, KIND_TEXT[kind], figures[0][0], *figures[0][1:], *figures[1][1:]))
     for clock, figures, outside in io_rows:
         text.append("clock %-8s sinks %5d  SS %6.1f %6.1f %6.1f  FF %6.1f %6.1f %6.1f%s" % (
             clock, figures["SS"][0], *figures["SS"][1:], *figures["FF"][1:],
@@ -282,17 +285,18 @@ def write_doc(path, run, level, sessions, rows, region_rows, io_rows, gates, gat
               "The checks against the limits of the specification are listed below.", ""]
     lines += grid(("Figure", "Value (ps)", "Limit (ps)", "Result", "Where", "Run"),
                   [(figure, number(value), limit, verdict, where, run) for figure, value, limit, verdict, where in rows])
-    lines += ["", "3 core_clk by region", "====================", "",
-              "Each regional gate drives one region, and the ungated remainder is the",
-              "trunk's own load (gate enable flops, core registers and the rest). Times",
-              "are in picoseconds, from run %s." % run, ""]
+    lines += ["", "3 core_clk by region", "====================", ""]
+    lines += textwrap.wrap(
+        "Each regional gate drives one region, and the ungated remainder is the trunk's own load (gate "
+        "enable flops, core registers and the rest). The flops and SRAMs of a region are timed at the "
+        "rising edge. The scan lockup latches open at the falling edge and are listed apart at that "
+        "edge. Times are in picoseconds, from run %s." % run, 78) + [""]
     body = []
-    for region, counts, figures in region_rows:
+    for region, kind, figures in region_rows:
         gate = gates.get(region, {}).get("gate", "")
-        sinks = counts.get("flop", 0) + counts.get("latch", 0)
-        body.append((region, region_text(region), "``%s``" % gate if gate else "", sinks, counts.get("macro", 0),
+        body.append((region, region_text(region), "``%s``" % gate if gate else "", KIND_TEXT[kind], figures[0][0],
                      *[number(value) for value in figures[0][1:]], *[number(value) for value in figures[1][1:]]))
-    lines += grid(("Region", "Content", "Gate", "Flops", "SRAMs", "SS min", "SS max", "SS skew",
+    lines += grid(("Region", "Content", "Gate", "Sinks", "Count", "SS min", "SS max", "SS skew",
                    "FF min", "FF max", "FF skew"), body)
     if stray:
         lines += ["", "Note that %d core_clk pins reached by the tree are no register clock pin." % stray]
