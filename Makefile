@@ -452,6 +452,12 @@ FLAT_ENV = FLAT_LIBS_SS='$(LIBS_SS)' FLAT_LIBS_FF='$(LIBS_FF)' FLAT_SRAM_LIB=$(L
 flat-timing:
 	$(FLAT_ENV) $(PYTHON) tests/flat/flat_timing.py --build $(BUILD) --extra-sdc tests/flat/partition_crossings.sdc
 
+# The partition alone from the flow's own parasitics, in CI: both modes at
+# SS and FF with the count of registers without a clock
+flat-hdmi_port: $(BUILD)/hdmi_port/final.gds
+	$(FLAT_ENV) $(PYTHON) tests/flat/flat_timing.py --build $(BUILD) --level hdmi_port --from-flow \
+	  --out $(BUILD)/flat/hdmi_port --jobs 4
+
 clock-table:
 	$(PYTHON) tests/flat/clock_table.py --build $(BUILD)
 
@@ -459,8 +465,9 @@ shares:
 	$(FLAT_ENV) $(PYTHON) tests/flat/shares.py --build $(BUILD)
 
 # Each check must fail on its case, for the reason the case gives: setup
-# uncertainty on the partition alone, limits that no tree meets, and the
-# packer gate bypassed in a copy of the top netlist.
+# uncertainty on the partition alone, clock pins held low on the partition,
+# limits that no tree meets, and the packer gate bypassed in a copy of the
+# top netlist.
 test-flat:
 	@mkdir -p $(BUILD)/flat/cases
 	@$(FLAT_ENV) $(PYTHON) tests/flat/flat_timing.py --build $(BUILD) --level hdmi_port --modes func --corners SS \
@@ -469,6 +476,12 @@ test-flat:
 	@grep -q "setup wns -" $(BUILD)/flat/cases/timing.log \
 	  || { echo "test-flat: flat timing did not fail on setup"; tail -3 $(BUILD)/flat/cases/timing.log; exit 1; }
 	@echo "test-flat: $$(grep -m1 'setup wns -' $(BUILD)/flat/cases/timing.log)"
+	@$(FLAT_ENV) $(PYTHON) tests/flat/flat_timing.py --build $(BUILD) --level hdmi_port --modes func --corners SS \
+	  --extra-sdc tests/cases/flat_clock_pins_tied.sdc --out $(BUILD)/flat/cases/unclocked \
+	  > $(BUILD)/flat/cases/unclocked.log || true
+	@grep -qE "[1-9][0-9]* registers without a clock" $(BUILD)/flat/cases/unclocked.log \
+	  || { echo "test-flat: flat timing did not fail on unclocked registers"; tail -3 $(BUILD)/flat/cases/unclocked.log; exit 1; }
+	@echo "test-flat: $$(grep -m1 -E '[1-9][0-9]* registers without a clock' $(BUILD)/flat/cases/unclocked.log)"
 	@$(PYTHON) tests/flat/clock_table.py --build $(BUILD) --limits tests/cases/flat_clock_tight.txt \
 	  --doc $(BUILD)/flat/cases/clock_table.rst --text $(BUILD)/flat/cases/clock_table.txt \
 	  > $(BUILD)/flat/cases/clock_table.log || true
@@ -483,7 +496,7 @@ test-flat:
 	  || { echo "test-flat: the shares did not fail on the ungated packer"; tail -3 $(BUILD)/flat/cases/shares.log; exit 1; }
 	@echo "test-flat: $$(grep -m1 'FAIL gated share' $(BUILD)/flat/cases/shares.log)"
 
-.PHONY: flat-timing clock-table shares test-flat
+.PHONY: flat-timing flat-hdmi_port clock-table shares test-flat
 
 # ---------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command, the project's checks
@@ -513,7 +526,8 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION  ?= lock,design,bench,mutants,coverage
 
-ci: ci-function xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early scan-hdmi_port test-scan
+ci: ci-function xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early scan-hdmi_port test-scan \
+    flat-hdmi_port
 
 ci-function:
 	$(SIGNOFF) run signoff/hdmi_port.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) \

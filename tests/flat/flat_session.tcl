@@ -69,6 +69,53 @@ proc active_edge {pin} {
   return rise
 }
 
+# Clock edges that a register's checks and launch arcs are timed from
+proc used_edges {pin} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    foreach edge [edges_of $vertex] {
+      if {[$edge role] in {setup hold recovery removal "Reg Clk to Q" "Latch En to Q"}} {
+        foreach arc [$edge timing_arcs] {
+          lappend found [$arc from_edge_name]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc register_kind {pin} {
+  if {[get_property [[$pin instance] liberty_cell] is_memory]} {
+    return macro
+  }
+  foreach vertex [$pin vertices] {
+    foreach edge [edges_of $vertex] {
+      if {[$edge role] eq "Latch En to Q"} {
+        return latch
+      }
+    }
+  }
+  return flop
+}
+
+# Clock edges that arrive at a pin, from any clock
+proc clocked_edges {pin} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        if {[regexp {\(clock (?:prop|ideal)\)} [[$paths next] tag]]} {
+          lappend found $edge
+          break
+        }
+      }
+      $paths finish
+    }
+  }
+  return $found
+}
+
 if {[catch {
 
 note top $::env(FLAT_TOP)
@@ -97,10 +144,14 @@ if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-15} {
 # must have a Liberty cell.
 set leaf_count 0
 set unbound {}
+set gates {}
 foreach inst [sta::network_leaf_instances] {
   incr leaf_count
-  if {[$inst liberty_cell] eq "NULL"} {
+  set cell [$inst liberty_cell]
+  if {$cell eq "NULL"} {
     lappend unbound "[get_full_name $inst] ([get_name [$inst cell]])"
+  } elseif {[string match ICG* [get_name $cell]]} {
+    lappend gates $inst
   }
 }
 note leaf_cells $leaf_count
@@ -128,6 +179,16 @@ stage parasitics
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
+# Hold SE at 0 on the gates themselves in shift. With SE at 1 the gate's
+# conditional fall arc is true, and OpenSTA then drops the unconditional CLK
+# to GCLK arc, so no rising edge reaches the registers behind the gate. A
+# generated clock at GCLK would start there with no insertion. Held before
+# the SDC, the gated registers also count in the port budgets, as in func.
+if {$::env(FLAT_MODE) eq "shift" && [llength $gates]} {
+  set_case_analysis 0 [lmap gate $gates { $gate find_pin SE }]
+}
+note shift_gates_held [expr {$::env(FLAT_MODE) eq "shift" ? [llength $gates] : 0}]
+
 # The port budgets follow the mean arrival of the propagated tree only when
 # this is set before the SDC is read.
 set ::clock_tree_built 1
@@ -172,6 +233,37 @@ foreach {check side} {setup max hold min} {
   note ${check}_tns [ui_ps [total_negative_slack -$side]]
   note ${check}_failing [sta::endpoint_violation_count $side]
 }
+
+# ---------------------------------------------------------------------------
+# Registers without a clock
+# ---------------------------------------------------------------------------
+# A register, latch or macro counts as unclocked when an edge that its checks
+# or its launch use has no clock arrival at its clock pin. check_setup
+# -no_clock is not used, because it passes a pin that still sees the other
+# edge or is held constant.
+set unclocked {}
+set table [open [file join $out_dir unclocked.tsv] w]
+puts $table "pin\tcell\tkind\tmissing"
+foreach pin [all_registers -clock_pins] {
+  set used [used_edges $pin]
+  if {![llength $used]} {
+    set used {rise fall}
+  }
+  set arrived [clocked_edges $pin]
+  set missing {}
+  foreach edge $used {
+    if {$edge ni $arrived} {
+      lappend missing $edge
+    }
+  }
+  if {![llength $missing]} continue
+  set cell [[$pin instance] liberty_cell]
+  lappend unclocked [get_full_name $pin]
+  puts $table [join [list [get_full_name $pin] [get_name $cell] [register_kind $pin] [join $missing ,]] \t]
+}
+close $table
+note unclocked [llength $unclocked] {*}[lrange $unclocked 0 4]
+stage unclocked
 
 # Failing endpoints by launch and capture clock
 foreach {check side} {setup max hold min} {

@@ -40,7 +40,7 @@ def start(session, args, out, run, lines, netlists, copies, tool):
                FLAT_LIBS=" ".join(libs), FLAT_TOP=args.level, FLAT_NETLISTS=" ".join(netlists),
                FLAT_SPEF_TOP=top_spef, FLAT_SPEF_COPY=copy_spef, FLAT_COPIES=" ".join(copies),
                FLAT_SDC=sdc, FLAT_EXTRA_SDC=args.extra_sdc, FLAT_OUT=folder,
-               FLAT_CLOCKS="1" if mode == "func" else "0", FLAT_GATE_MASTER=GATE_MASTER)
+               FLAT_MODE=mode, FLAT_CLOCKS="1" if mode == "func" else "0", FLAT_GATE_MASTER=GATE_MASTER)
     command = [tool, "-no_splash", "-no_init", "-threads", "1", "-exit", SESSION]
     with open(os.path.join(folder, "session.log"), "w") as log:
         process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=env, cwd=inputs.ROOT)
@@ -68,7 +68,9 @@ def main():
     try:
         copies = inputs.copies(args.level)
         netlists = inputs.netlists(args)
-        files = inputs.netlist_roles(args) + [("sdc_helper", inputs.SDC_HELPER)]
+        # The session script is hashed into the run name with the inputs, so a
+        # change to the check gives the run a name of its own.
+        files = inputs.netlist_roles(args) + [("sdc_helper", inputs.SDC_HELPER), ("session", SESSION)]
         sessions = []
         for mode in modes:
             sdc = os.path.join(inputs.ROOT, "constraints", "%s_%s.sdc" % (args.level, mode))
@@ -99,6 +101,7 @@ def main():
     tool = os.environ.get("FLAT_STA", "sta")
     started = time.time()
     running, queue = [], list(sessions)
+    exits = {}
     print("%s: run %s, %d sessions of %s, %d at once" % (TAG, run, len(sessions), args.level, args.jobs))
     try:
         while queue or running:
@@ -114,6 +117,7 @@ def main():
                         handle.write("status timed out after %d s\n" % args.timeout)
                 if process.poll() is not None:
                     running.remove(item)
+                    exits[mode, corner] = process.returncode
                     print("%s: %s %s done in %.0f s, exit %d" % (TAG, mode, corner, time.time() - started,
                                                                  process.returncode))
     finally:
@@ -125,8 +129,9 @@ def main():
     # Results
     # -----------------------------------------------------------------------
     problems = []
-    table = ["%-6s %-3s %10s %11s %8s %10s %11s %8s %12s" % (
-        "mode", "", "setup wns", "setup tns", "failing", "hold wns", "hold tns", "failing", "unannotated")]
+    table = ["%-6s %-3s %10s %11s %8s %10s %11s %8s %12s %10s" % (
+        "mode", "", "setup wns", "setup tns", "failing", "hold wns", "hold tns", "failing", "unannotated",
+        "unclocked")]
     paths, pairs = [], []
     for mode, corner, *_ in sessions:
         folder = os.path.join(out, "%s_%s" % (mode, corner))
@@ -135,12 +140,24 @@ def main():
             reason = summary.get("status", ["no summary"])[0]
             problems.append("%s %s did not complete: %s (see %s/session.log)" % (mode, corner, reason, folder))
             continue
+        if exits.get((mode, corner)):
+            problems.append("%s %s: exit %d after a complete summary (see %s/session.log)" % (
+                mode, corner, exits[mode, corner], folder))
         value = lambda key: summary[key][0]
         unannotated = int(value("unannotated_loaded").split()[0])
         partial = int(value("partially_annotated"))
-        table.append("%-6s %-3s %10s %11s %8s %10s %11s %8s %12d" % (
+        unclocked = summary.get("unclocked", [""])[0].split()
+        if unclocked and unclocked[0].isdigit():
+            count = unclocked[0]
+            if int(count):
+                problems.append("%s %s: %s registers without a clock, first %s (see %s/unclocked.tsv)" % (
+                    mode, corner, count, " ".join(unclocked[1:4]), folder))
+        else:
+            count = "?"
+            problems.append("%s %s: no count of registers without a clock in the summary" % (mode, corner))
+        table.append("%-6s %-3s %10s %11s %8s %10s %11s %8s %12d %10s" % (
             mode, corner, value("setup_wns"), value("setup_tns"), value("setup_failing"),
-            value("hold_wns"), value("hold_tns"), value("hold_failing"), unannotated + partial))
+            value("hold_wns"), value("hold_tns"), value("hold_failing"), unannotated + partial, count))
         if unannotated + partial > args.max_unannotated:
             problems.append("%s %s: %d loaded nets without parasitics, first %s" % (
                 mode, corner, unannotated + partial, " ".join(value("unannotated_loaded").split()[1:4])))
@@ -169,7 +186,8 @@ def main():
         for problem in problems:
             print("%s: %s" % (TAG, problem))
         inputs.fail(TAG, "%d problem%s, run %s" % (len(problems), "s" * (len(problems) > 1), run))
-    print("%s: PASS (no negative setup or hold slack in %d sessions, run %s)" % (TAG, len(sessions), run))
+    print("%s: PASS (no negative setup or hold slack and every register clocked in %d sessions, run %s)" % (
+        TAG, len(sessions), run))
 
 
 if __name__ == "__main__":
