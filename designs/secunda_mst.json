@@ -176,7 +176,9 @@
       "+test=resets",
       "+test=leftover",
       "+test=rate_buffers",
-      "+test=rate_windows"
+      "+test=rate_windows",
+      "+test=high_water",
+      "+test=region_timing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -390,6 +390,25 @@ module secunda_mst_tb;
     irq_from = 1.0e12;
   endfunction
 
+  // Core cycle of the latest rise and fall of each port_status bit
+  longint     core_cycles = 0;
+  longint     status_rose [8] = '{default: -1};
+  longint     status_fell [8] = '{default: -1};
+  logic [7:0] status_last = '0;
+
+  always @(posedge core_clk)
+    core_cycles++;
+
+  always @(negedge core_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (port_status[n] === 1'b1 && status_last[n] !== 1'b1)
+        status_rose[n] = core_cycles;
+      if (port_status[n] === 1'b0 && status_last[n] === 1'b1)
+        status_fell[n] = core_cycles;
+    end
+    status_last = port_status;
+  end
+
   // ===========================================================================
   // Register access
   // ===========================================================================
@@ -625,6 +644,10 @@ module secunda_mst_tb;
     link_enabled = link_on;
     reg_write(0, REG_LINK_CTRL, {16'h0, ports, 7'h0, link_on});
     for (int n = 0; n < 8; n++) begin
+      // The hold from before the write ends here, and the new level is
+      // checked once it has settled
+      if (enabled_before[n] != ports[n])
+        status_from[n] = $realtime;
       status_event(n, 300.0);
       if (ports[n] && link_on && (opening || !enabled_before[n]))
         rates[n].restart(issued, $realtime + 100.0);
@@ -1292,6 +1315,29 @@ module secunda_mst_tb;
     expect_reg(0, REG_UNDERFLOWS, 32'h0);
     expect_reg(0, REG_IRQ_STATUS, 32'h0);
 
+    // Link reset pulse between two link_clk edges, while an MTP header is
+    // shown. The synchronizer keeps the reset over the next two edges, so
+    // dp_data is cleared at both instead of moving on to slots 2 and 3.
+    do
+      @(negedge link_clk);
+    while (!is_header_word(dp_data));
+    #0.3;
+    link_rst_n = 1'b0;
+    link_hold  = 1'b0;
+    link.link_reset_begin();
+    #0.4;
+    link_rst_n = 1'b1;
+    link_zero  = 1'b1;
+    repeat (2) @(negedge link_clk);
+    #0.1;
+    link_zero = 1'b0;
+    link.link_reset_end();
+    @(negedge link_clk);
+    link_hold = 1'b1;
+    settle(2000.0);
+    expect_reg(0, REG_UNDERFLOWS, 32'h0);
+    expect_reg(0, REG_IRQ_STATUS, 32'h0);
+
     // Core reset held past the bridge time-out, with a posted write
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -1551,6 +1597,131 @@ module secunda_mst_tb;
     drain_and_check(8'h03, 8'h00, 1500.0);
   endtask
 
+  // Four streams at rate 0, each sent one line of 18 to 21 words. A stream
+  // above the high-water mark sends one data slot per pair until it holds
+  // 128 symbols or fewer, so the level it stops at follows from its length.
+  task automatic run_high_water();
+    int counts [8] = '{default: 0};
+    int h_active [4] = '{39, 42, 44, 46};
+
+    for (int n = 0; n < 4; n++)
+      start_source(n, short_format(h_active[n], 400, 200), 8000.0);
+    power_up();
+
+    // One line from each port
+    fork
+      begin
+        wait (lines_started[0] > 0);
+        source[0].stop_video();
+      end
+      begin
+        wait (lines_started[1] > 0);
+        source[1].stop_video();
+      end
+      begin
+        wait (lines_started[2] > 0);
+        source[2].stop_video();
+      end
+      begin
+        wait (lines_started[3] > 0);
+        source[3].stop_video();
+      end
+    join_none
+
+    // No two slots of one stream share a pair
+    for (int n = 0; n < 4; n++)
+      counts[n] = 8;
+    build_table(counts);
+    write_table();
+    for (int n = 0; n < 4; n++)
+      set_override(n, 0);
+    set_enables(8'h0F, 1'b1);
+    trigger_table();
+    wait_table_loaded(0);
+    for (int n = 0; n < 4; n++)
+      if (lines_started[n] != 0)
+        mismatch($sformatf("port %0d started a line before its slots were in place", n));
+
+    settle(8000.0 + 200.0 + 3000.0 - $realtime);
+    for (int n = 0; n < 4; n++)
+      check_mark_level(n);
+    expect_quiet_registers(8'h0F);
+  endtask
+
+  task automatic check_mark_level(int n);
+    StreamCheck stream = link.streams[n];
+    longint     sent = stream.produced();
+    longint     level = sent;
+
+    if (sent > HIGH_WATER)
+      level = sent - LANES * ((sent - HIGH_WATER + LANES - 1) / LANES);
+    $display("stream %0d: %0d symbols, %0d data slots, expected to stop at %0d", n, sent,
+             stream.data_slots, level);
+    if (sent <= HIGH_WATER) begin
+      if (stream.data_slots != 0)
+        mismatch($sformatf("stream %0d: %0d data slots with %0d symbols held at rate 0", n,
+                           stream.data_slots, sent));
+      return;
+    end
+    stream.resolve(1'b1);
+    if (stream.state != STREAM_STRICT)
+      mismatch($sformatf("stream %0d: never started (%s)", n, stream.state.name()));
+    else if (stream.residual_low() != level || stream.residual_high() != level
+             || stream.data_slots != (sent - level) / LANES)
+      mismatch($sformatf("stream %0d: %0d to %0d symbols left after %0d data slots, expected %0d", n,
+                         stream.residual_low(), stream.residual_high(), stream.data_slots, level));
+  endtask
+
+  // Ports opened and closed by one LINK_CTRL write go through OPENING and
+  // CLOSING together, so each port_status edge falls in one core cycle for
+  // all of them. The gap between trials moves the write against core_clk.
+  task automatic run_region_timing();
+    bit [7:0] group = 8'h53;
+
+    for (int n = 0; n < 8; n++)
+      if (group[n]) begin
+        start_source(n, short_format(20, 300, 150), 2000.0);
+        source[n].stop_video();
+      end
+    power_up();
+    settle(4000.0);
+    expect_reg(0, TOP_PORT_LOCKED, {24'h0, group});
+
+    for (int trial = 0; trial < 6; trial++) begin
+      longint issued = core_cycles;
+      set_enables(group, 1'b0);
+      settle(300.0);
+      expect_together(group, 1'b1, issued);
+      issued = core_cycles;
+      set_enables(8'h00, 1'b0);
+      settle(300.0);
+      expect_together(group, 1'b0, issued);
+      settle(10.0 * trial);
+    end
+  endtask
+
+  task automatic expect_together(bit [7:0] group, bit rising, longint after);
+    longint first = -1;
+    string  edges = "";
+
+    for (int n = 0; n < 8; n++) begin
+      longint cycle = rising ? status_rose[n] : status_fell[n];
+      if (!group[n])
+        continue;
+      edges = {edges, $sformatf(" %0d:%0d", n, cycle - after)};
+      if (port_status[n] !== rising)
+        mismatch($sformatf("port_status[%0d] is %b, expected %b", n, port_status[n], rising));
+      else if (cycle <= after)
+        mismatch($sformatf("port_status[%0d] did not %s after the LINK_CTRL write", n, rising ? "rise" : "fall"));
+      else if (first < 0)
+        first = cycle;
+      else if (cycle != first)
+        mismatch($sformatf("port_status[%0d] %s at core cycle %0d, the group's first at %0d", n,
+                           rising ? "rose" : "fell", cycle, first));
+    end
+    $display("port_status %s, cycles after the write:%s", rising ? "rose" : "fell", edges);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1580,6 +1751,8 @@ module secunda_mst_tb;
       "leftover":      run_leftover();
       "rate_buffers":  run_rate_buffers();
       "rate_windows":  run_rate_windows();
+      "high_water":    run_high_water();
+      "region_timing": run_region_timing();
       default:         mismatch($sformatf("unknown test %s", test_name));
     endcase
 
