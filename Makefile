@@ -337,7 +337,7 @@ $(BUILD)/%/final.png: $(BUILD)/%/stamps/picture.sha
 abstract-%: $(BUILD)/%/abstract/done ;
 
 $(BUILD)/%/stamps/abstract.sha: $(BUILD)/%/final.gds FORCE
-	$(call write_stamp,$@,$< $(BUILD)/$*/final.spef flow/write_abstract.tcl $(call sdc_files,$*) \
+	$(call write_stamp,$@,$< $(BUILD)/$*/final.spef flow/write_abstract.tcl flow/abstract_access.py $(call sdc_files,$*) \
 	  $($*_LIBS_SS) $($*_LIBS_TT) $($*_LIBS_FF),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
 
 $(BUILD)/%/abstract/done: $(BUILD)/%/stamps/abstract.sha
@@ -346,6 +346,7 @@ $(BUILD)/%/abstract/done: $(BUILD)/%/stamps/abstract.sha
 	  sed '/^[[:space:]]*set_driving_cell/d' $$file > $(dir $@)sdc/$$(basename $$file); \
 	done
 	$(call write_view,$*,SS,$(LIBS_SS))
+	$(PYTHON) flow/abstract_access.py $(BUILD)/$*/abstract/$($*_TOP).lef $($*_ABSTRACT_ACCESS)
 	$(call write_view,$*,TT,$(LIBS_TT))
 	$(call write_view,$*,FF,$(LIBS_FF))
 	touch $@

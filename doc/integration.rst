@@ -567,11 +567,17 @@ an SRAM are estimates. The top's TT view rests on the SRAM's typical view
 at its own corner.
 
 The top's abstract LEF has the bounding box as its size, 484.542 x
-281.610 um. Its obstructions cover every layer from M1 to M9 and Pad over
-the two rectangles of the L only, the south leg (0 to 484.542 by 0 to
-112.590) and the west leg (0 to 100.008 by 112.590 to 281.610), so the notch
-stays free for the PHY. Its ``VDD`` and ``VSS`` pins are the M9 shapes of
-section 3.1.
+281.610 um. Its obstructions cover every layer from M1 to M9 over the two
+rectangles of the L only, the south leg (0 to 484.542 by 0 to 112.590) and
+the west leg (0 to 100.008 by 112.590 to 281.610), so the notch stays free
+for the PHY. Pad is left free over the whole block, since the chip reaches
+the ``VDD`` and ``VSS`` pins, the M9 shapes of section 3.1, by V9 cuts from
+its Pad straps. On M4 and M5 the obstruction is opened round each signal
+pin, 0.072 um to each side along the edge and from the pin out to the edge,
+because the notch pins stand 0.1 um inside the L and the kit spaces wide
+metal 0.072 um. The obstruction stays over the block's own wire behind each
+pin. The partition's LEF needs neither change, because its pins reach its
+edge and it has no obstruction above M5.
 
 8.2 Accuracy of the partition's view
 ------------------------------------

@@ -33,6 +33,11 @@ secunda_mst_GDS_FILES := $(BUILD)/hdmi_port/final.gds
 # again by region behind the tree.
 secunda_mst_HOOKS := flow/top_trunk.tcl flow/scan_restitch.tcl
 
+# A chip reaches the notch pins, which stand 0.1 um inside the L, across
+# the abstract's obstruction. Each signal pin's layer is opened round the
+# pin by the kit's spacing to wide metal on M4 and M5 (0.072 um).
+secunda_mst_ABSTRACT_ACCESS := --pin-margin 0.072
+
 # The scan check of the top also writes the chain table of the integration
 # notes.
 secunda_mst_SCAN_ARGS := --macro $(BUILD)/hdmi_port/final.v --model model/fakeram_256x64.sv \
