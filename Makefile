@@ -505,7 +505,7 @@ test-flat:
 # Each level's run is recorded. A failing run does not stop the rest, and
 # the target fails at the end if any step failed.
 OWN_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck scan-hdmi_port scan-secunda_mst test-scan \
-              flat-timing clock-table shares test-flat
+              flat-timing clock-table shares test-flat test-handoff-hdmi_port test-handoff-secunda_mst
 
 signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda_mst
 	@status=0; \
@@ -541,6 +541,67 @@ ci-early: place-hdmi_port synth-secunda_mst
 	  --out $(BUILD)/signoff/early_hdmi_port
 	$(SIGNOFF) run signoff/secunda_mst.toml --early $(BUILD)/secunda_mst/synth/netlist.v \
 	  --out $(BUILD)/signoff/early_secunda_mst
+
+# ---------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ---------------------------------------------------------------------------
+# The views of a level are read as a chip would read them: the Liberty of
+# each corner in static timing under one instance, the LEF, netlist, Liberty
+# and GDS port lists and pin shapes side by side, and the LEF in the router
+# beside a small chip floorplan whose nets and grid reach the block's pins.
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+HANDOFF_STA    ?= sta
+HANDOFF_CASES  ?= $(wildcard tests/cases/handoff_*.py)
+
+# Work folder of a level's read-back, beside its views unless HANDOFF_WORK
+# names another root
+handoff_work = $(if $(HANDOFF_WORK),$(HANDOFF_WORK)/$(1),$(BUILD)/$(1)/handoff_check)
+
+# $(call handoff_check,LEVEL,VIEWS,FOLDER): every check of one set of views.
+# A step that fails leaves its checks out, and the verdict fails them.
+handoff_check = rm -rf $(3) && mkdir -p $(3); \
+  $(HANDOFF_PYTHON) tests/handoff/views.py netlist --level $(1) --views $(2) --out $(3) \
+    > $(3)/netlist.log 2>&1 || true; \
+  for corner in ss tt ff; do \
+    HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$corner HANDOFF_LIB=$(2)/$(1)_$$corner.lib HANDOFF_OUT=$(3) \
+      HANDOFF_WRAPPER=$(3)/one_instance.v HANDOFF_PORTS=$(3)/netlist_ports.txt \
+      HANDOFF_EXCEPTIONS=tests/handoff/untimed_ports.txt HANDOFF_CLOCKS='$($(1)_CLOCKS)' \
+      $(HANDOFF_STA) -no_splash -no_init -threads 1 -exit tests/handoff/liberty_view.tcl \
+      > $(3)/liberty_$$corner.log 2>&1 || true; \
+  done; \
+  $(HANDOFF_PYTHON) tests/handoff/views.py compare --level $(1) --views $(2) --out $(3) \
+    --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt > $(3)/compare.log 2>&1 || true; \
+  HANDOFF_LEF=$(2)/$(1).lef HANDOFF_CHIP=tests/handoff/$(1)_chip.v HANDOFF_CHIP_TOP=$(1)_chip \
+    HANDOFF_TECH_LEF=$(TECH_LEF) HANDOFF_CELL_LEFS='$(CELL_LEFS)' HANDOFF_SITE=asap7sc7p5t \
+    HANDOFF_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl HANDOFF_ROUTING_LAYERS=M2-M7 \
+    HANDOFF_PIN_LAYERS_H=M4 HANDOFF_PIN_LAYERS_V=M5 HANDOFF_OUT=$(3) \
+    $(PNR_RUN) tests/handoff/chip_route.tcl > $(3)/route.log 2>&1 || true; \
+  $(HANDOFF_PYTHON) tests/handoff/views.py verdict --level $(1) --out $(3)
+
+# The views must pass every check, and each case (tests/cases/handoff_*.py)
+# spoils a copy of one view so that the check its "fails:" line names fails
+# with a line that matches the pattern given there. A failing case does not
+# stop the rest, and the target fails at the end.
+test-handoff-%: FORCE
+	@test -f $(BUILD)/$*/handoff/done || { echo "test-handoff-$*: no views in $(BUILD)/$*/handoff"; exit 1; }
+	@status=0; \
+	$(call handoff_check,$*,$(BUILD)/$*/handoff,$(call handoff_work,$*)/views) || status=1; \
+	for case in $(HANDOFF_CASES); do \
+	  name=$$(basename $$case .py); folder=$(call handoff_work,$*)/$$name; \
+	  expected=$$(sed -n 's/^# fails: //p' $$case); check=$${expected%% *}; pattern=$${expected#* }; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  if ! $(HANDOFF_PYTHON) $$case $(BUILD)/$*/handoff $$folder/spoiled $* > $$folder/spoil.log 2>&1; then \
+	    echo "$$name: the views could not be spoiled"; tail -3 $$folder/spoil.log; status=1; \
+	  elif ($(call handoff_check,$*,$$folder/spoiled,$$folder/check)) > $$folder/check.log 2>&1; then \
+	    echo "$$name: every check passed the spoiled views"; status=1; \
+	  elif ! grep -qE "^check $$check: FAIL.*$$pattern" $$folder/check/checks.txt; then \
+	    echo "$$name: failed, but not at $$check"; grep ": FAIL" $$folder/check/checks.txt | cut -c1-200; status=1; \
+	  else \
+	    echo "$$name: $$check FAIL, $$(grep -m1 -E "^check $$check: FAIL" $$folder/check/checks.txt \
+	      | sed 's/^[^:]*: FAIL //' | tr ';' '\n' | grep -m1 -E "$$pattern" | sed 's/^ //' | cut -c1-160)"; \
+	  fi; \
+	done; \
+	exit $$status
 
 .PHONY: ci ci-function ci-early ci-flow test-xcheck test-scan signoff flat-timing clock-table shares test-flat FORCE
 FORCE:
