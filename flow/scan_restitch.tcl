@@ -425,12 +425,19 @@ dict for {domain indexes} $plan {
     set steps 0
     foreach inst $chain {
       if {$last_flop ne "NULL" && [dict get $::root_of [$inst getName]] ne [dict get $::root_of [$last_flop getName]]} {
+        # A latch on a net above its flop's leaf stands beside that net's
+        # driver. At the flop, a branch across the region broke the clock
+        # slew limit at the latch (60.8 ps at TT against 60).
         set latch [odb::dbInst_create $block $lockup_cell scan_lockup_$latches]
-        lassign [location $last_flop] x y
-        $latch setOrient [$last_flop getOrient]
-        $latch setLocation [expr {round($x * $micron)}] [[$last_flop getBBox] yMin]
-        $latch setPlacementStatus PLACED
         set clock_net [opening_net $last_flop]
+        set site $last_flop
+        if {$clock_net ne [[$last_flop findITerm CLK] getNet]} {
+          set site [[net_driver $clock_net] getInst]
+        }
+        lassign [location $site] x y
+        $latch setOrient [$site getOrient]
+        $latch setLocation [expr {round($x * $micron)}] [[$site getBBox] yMin]
+        $latch setPlacementStatus PLACED
         [$latch findITerm CLK] connect $clock_net
         [$latch findITerm D] connect $previous
         set previous [odb::dbNet_create $block scan_lockup_${latches}_q]
