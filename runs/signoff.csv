@@ -14,16 +14,16 @@ hdmi_port,synth_cells,15999
 hdmi_port,timed_endpoints,15073
 hdmi_port,wire_length_um,75440.6
 secunda_mst,bench_mtp_cycles,64
-secunda_mst,cell_area_um2,7434.08
+secunda_mst,cell_area_um2,7417.71
 secunda_mst,core_area_um2,134802
 secunda_mst,die_area_um2,136452
 secunda_mst,excepted_endpoints,2316
 secunda_mst,exceptions,12
-secunda_mst,hold_slack_ns,0.007036
+secunda_mst,hold_slack_ns,0.009058
 secunda_mst,max_delays_ns,20.232
 secunda_mst,period_ns,0.941
-secunda_mst,power_mw,100.974
-secunda_mst,setup_slack_ns,0.023852
+secunda_mst,power_mw,101.006
+secunda_mst,setup_slack_ns,0.052806
 secunda_mst,synth_cells,38685
 secunda_mst,timed_endpoints,44106
-secunda_mst,wire_length_um,657921
+secunda_mst,wire_length_um,660874
