@@ -71,39 +71,39 @@ middle of the packer region. The enable flop of each gate is fixed on the
 same row, west of the gate, and drives its enable pin through one inverter.
 The table gives each tap as the placement step placed it, the latency
 planned at the tap at SS (section 6), and the arrival of core_clk at the
-gate's clock pin at SS measured by flat run flat-caf30527 on the release
-layout (Secunda-MST clock figures, section 5).
+gate's clock pin at SS measured by flat run flat-5170cfb5 on the release
+1.1 layout (Secunda-MST clock figures, section 5).
 
 =========  ======================  ===============  ============  ============
 Gate       Region                  Tap              Planned (ps)  Measured at
                                                                   gate (ps)
 =========  ======================  ===============  ============  ============
-G_PORT0    u_port0 core side       22.81, 99.77     250           418.1
-G_PORT1    u_port1 core side       82.62, 99.77     250           419.0
-G_PORT2    u_port2 core side       142.38, 99.77    250           422.8
-G_PORT3    u_port3 core side       202.19, 99.77    250           425.4
-G_PORT4    u_port4 core side       262.00, 99.77    250           429.6
-G_PORT5    u_port5 core side       321.76, 99.77    250           416.5
-G_PORT6    u_port6 core side       381.56, 99.77    250           423.5
-G_PORT7    u_port7 core side       441.32, 99.77    250           423.6
-G_RB01     u_rb0, u_rb1 (row 2)    24.80, 192.67    250           318.9
-G_RB23     u_rb2, u_rb3 (row 1)    24.80, 158.67    250           367.1
-G_RB45     u_rb4, u_rb5 (row 2)    75.21, 192.67    250           274.4
-G_RB67     u_rb6, u_rb7 (row 1)    75.21, 158.67    250           227.5
-G_PACK     packer region           50.00, 259.64    250           198.4
+G_PORT0    u_port0 core side       22.81, 99.77     250           408.5
+G_PORT1    u_port1 core side       82.62, 99.77     250           409.8
+G_PORT2    u_port2 core side       142.38, 99.77    250           415.8
+G_PORT3    u_port3 core side       202.19, 99.77    250           412.8
+G_PORT4    u_port4 core side       262.00, 99.77    250           425.5
+G_PORT5    u_port5 core side       321.76, 99.77    250           427.6
+G_PORT6    u_port6 core side       381.56, 99.77    250           420.7
+G_PORT7    u_port7 core side       441.32, 99.77    250           420.8
+G_RB01     u_rb0, u_rb1 (row 2)    24.80, 192.67    250           316.7
+G_RB23     u_rb2, u_rb3 (row 1)    24.80, 158.67    250           365.1
+G_RB45     u_rb4, u_rb5 (row 2)    75.21, 192.67    250           256.1
+G_RB67     u_rb6, u_rb7 (row 1)    75.21, 158.67    250           225.2
+G_PACK     packer region           50.00, 259.64    250           194.9
 =========  ======================  ===============  ============  ============
 
 No tap moved from its site. The measured arrival at a gate includes the
 balance pads between the tap and the gate (section 2), so it moves with
 the region that the gate drives, not with the trunk. The packer's gate sees
-the clock at 198.4 ps, 52 ps before the plan, because its tap is reached
+the clock at 194.9 ps, 55 ps before the plan, because its tap is reached
 from the leg buffer alone and carries no pad, and its region's tree, which
 spans the leg and part of the bus strip, takes the rest. The pair gates see
-it between 227.5 ps (G_RB67, nearest the leg buffer) and 367.1 ps (G_RB23),
+it between 225.2 ps (G_RB67, nearest the leg buffer) and 365.1 ps (G_RB23),
 each padded until its region ends with the packer's. The port gates see it
-at 416.5 to 429.6 ps, about 170 ps after the plan, because the pads in front
-of them make up for the partitions' short trees, about 95 ps inside each
-partition at SS against the 320 to 355 ps of the packer's tree.
+at 408.5 to 427.6 ps, about 170 ps after the plan, because the pads in
+front of them make up for the partitions' short trees, about 95 ps inside
+each partition at SS against the 320 to 355 ps of the packer's tree.
 
 4 Trunk buffers
 ===============
@@ -181,8 +181,9 @@ The 29 scan lockup latches of the top's chains are negative-level latches,
 which open on the falling edge. Each latch therefore takes its clock from
 the lowest net of its launching flop's tree whose falling edge comes no
 later than the rising edge at that flop, and never from above the region's
-root. The latches' opening edges then lie inside the spread of the domain's
-flops. The clock figures list them apart from the flops and SRAMs of each
+root. A latch that takes a net above its flop's leaf stands beside that
+net's driver, so that its clock slew stays that of the net. The latches'
+opening edges then lie inside the spread of the domain's flops. The clock figures list them apart from the flops and SRAMs of each
 region, at their opening edge, so that a region's own skew reads true.
 
 The SRAM clock pins of a rate-buffer pair sit on a branch of their own,

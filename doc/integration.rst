@@ -244,8 +244,8 @@ Power of each SRAM, assumed        4 mW, 32 mW for all eight
 
 The SRAM power is an assumption of the specification, not a figure of the
 SRAM's views, so the top's drop is an estimate. The drops measured on each
-level are recorded in *Run 17: release 1.0, make signoff from a clean
-checkout*: 0.18% in the partition, and 2.42% on VDD and 2.09% on VSS at the
+level are recorded in *Run 22: release 1.1, make signoff and the release
+bars*: 0.18% in the partition, and 2.42% on VDD and 2.09% on VSS at the
 top, both at the SRAM on the west leg's edge. The workload power is
 2.85 mW for the partition and 101.0 mW for the top in the same run.
 
@@ -609,13 +609,13 @@ are best timed flat.
 
 The items below are open or were not checked.
 
-- **core_clk insertion.** Flat run flat-caf30527 of the release layout
-  reads 602.9 ps at SS against the 595 ps limit, at the falling edge of the
-  29 scan lockup latches of the top's chains. Every flop and SRAM is
-  reached by 569.8 ps. The chip should count the latches' falling edge when
-  it balances its clock against the block's insertion in shift.
-- **Global overflow.** The top's global route ends 2 tracks over its
-  adjusted capacity. Detailed routing leaves no marker.
+- **Global overflow.** The top's global route ends 6 tracks over its
+  adjusted capacity, one on each of six edges of the bus strip. Detailed
+  routing leaves no marker.
+- **Falling edge.** The block's trees are balanced on the rising edge of
+  core_clk, and its falling edge reaches the leaves 20 to 50 ps later at
+  SS. Only the scan lockup latches use it, and they are clocked from
+  higher in the tree to make up for it.
 - **Top cells.** The top has 38,685 cells at synthesis, near its planned
   39,000 and above the specification's ceiling of 32,000. The sign-off size
   check allows 1.5 times the ceiling and passes.
@@ -625,5 +625,10 @@ The items below are open or were not checked.
 - **Scan.** Only shift is constrained and simulated. Capture timing, test
   patterns and test coverage were not produced.
 - **Antenna.** The kit has no antenna rules, so no antenna check was made.
-- **Hand-off views.** No run of the project reads the hand-off views back
-  into a chip-level flow.
+- **Hand-off views.** ``make test-handoff-LEVEL`` reads the views back as
+  a chip would (*Run 20: hand-off views read back*): Liberty at every
+  corner under one instance, the port lists and pin shapes of LEF, netlist,
+  Liberty and GDS, and the LEF beside a small chip floorplan with a grid
+  and a few nets routed to the block's pins. The SPEF and the hand-off
+  constraints are not read back, and the views are written in ``func``
+  only.

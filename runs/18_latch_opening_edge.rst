@@ -72,6 +72,23 @@ that each latch took is printed in the clock tree log (``scan restitch:
 leaf buffer's output, and the other 17 a net one to four levels above
 their flop's leaf.
 
+A latch that takes a net above its flop's leaf is placed beside that
+net's driver. In the first build of the fix every latch stayed at its
+flop, and the release candidate's sign-off then failed the clock slew
+limit at ``scan_lockup_11``, which took a net four levels up through a
+branch across its region.
+
+::
+
+    FAIL  clocks       20 of 22 items passed, 2022 s
+            fail slew/func/TT: 60.776 ps (at most 60), scan_lockup_11/CLK; 1 of 10389 pins over
+
+An OpenSTA session at TT on the flow's parasitics put the worst latch
+clock slew at 52.2 ps in that build and at 33.4 ps with the latches
+beside their drivers. All other sign-off checks of that candidate that had
+finished (slack, electrical, power, IR, LVS, gate-level simulation and
+eleven more) had passed, and its run was stopped there.
+
 This is the first of the attempts named for the miss. Trunk cells with
 matched edges, or balance pads built as inverter pairs, would remove the
 difference at its source for every sink, but they would change the
@@ -80,10 +97,11 @@ balance of all 13 regions and the trunk plan, and were not tried.
 3 Results
 =========
 
-The layout was rebuilt by the flow at 8 threads in the project's build
-folder. Flat run flat-e6f91040 timed it with the flow's own parasitics in
-functional mode at SS and FF; the release figures on sign-off's
-parasitics are in run 22.
+The first build of the fix, with every latch still at its flop, was built
+by the flow at 8 threads in the project's build folder. Flat run
+flat-e6f91040 timed it with the flow's own parasitics in functional mode at
+SS and FF. The figures of the release build, with the latches beside their
+drivers and on sign-off's parasitics, are in run 22.
 
 ===============================================  ==============  ==============
 Figure (SS unless named)                          Run 17          flat-e6f91040
@@ -103,7 +121,25 @@ underflow counter of the core registers behind its synchronizer. The
 latest latch is ``scan_lockup_21`` again, at the root of port 7's leaf tree,
 which is as high as the rule lets it go there.
 
-4 Not checked here
+4 Global overflow
+=================
+
+The new clock pins moved the top's routing. The global route of the first
+build of the fix ends 6 tracks over its adjusted capacity, against 2 in
+run 17. Each of the six is one track on a horizontal gcell edge in the bus
+strip (at x 99.8, 147.6 to 148.2 three times, 282.7 and 293.6) with free
+tracks beside it, and detailed routing leaves no marker. The release build,
+with the latches beside their drivers, ends 7 tracks over, five of them on
+the column at x 147.6 (run 22). Four of the six edges
+hold a VDD and VSS pair of M5 straps, whose stacks down to the rails take
+horizontal tracks on M2 and M4, so one more attempt moved the VSS strap of
+each pair half a pitch away (``-spacing 2.58`` in place of 0.072) in a
+scratch build. The overflow stayed at 6 tracks and moved to other strip
+edges (x 98.6 at the inner corner of the L, 141.9, 145.4 twice, 204.1 and
+279.9), so the pairs are not its cause, and the grid was kept. Nine
+attempts are now recorded, and the item stays open with its figure.
+
+5 Not checked here
 ==================
 
 The shift mode was not timed flat in this run, and the clock figures above

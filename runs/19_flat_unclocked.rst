@@ -206,7 +206,9 @@ corners. With four sessions at once it took 62 s of wall time and at most
 unclocked. The flow's ``final.spef`` serves both corners there. The
 partition holds no clock gate, because its core_clk is gated at the top, so
 at this level the count guards only against a clock pin held or stopped
-inside the partition and cannot see the fault of section 3.
+inside the partition and cannot see the fault of section 3. CI runs it as
+``make flat-hdmi_port``, and a clean CI run of commit e322d1b passed it in
+66 s (flat-4144f453 again).
 
 8 Not run
 =========

@@ -39,11 +39,17 @@ Run    Level        Change                               Stage      WNS (ps)    
 16     secunda_mst  M7 out of the band, 0.544 um M6     route      +41.5        0            +12.3       2         0    2,612 hold buffers
 17     hdmi_port    release, clean make signoff         sign-off   +305.2       0            +13.6       0         0    63.5%, 18,617 cells
 17     secunda_mst  release, clean make signoff         sign-off   +23.9        0            +7.0        2         0    37.5%, 48,837 cells
+18     secunda_mst  latches at their opening edge       route      +34.5        0            +10.4       6         0    2,525 hold buffers
+22     hdmi_port    release 1.1, clean make signoff     sign-off   +305.2       0            +13.6       0         0    63.5%, 18,617 cells
+22     secunda_mst  release 1.1, latches by drivers     sign-off   +52.8        0            +9.1        7         0    37.5%, 48,706 cells
 =====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
 
-Runs 05 and 09 are mutation runs of the testbenches and have no layout
-figures, and run 15 compares the partition's timing view with flat timing
-on the layout of run 13. From run 10 on, a row at the sign-off stage gives the sign-off
+Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
+figures, run 15 compares the partition's timing view with flat timing
+on the layout of run 13, run 19 counts the registers without a clock in
+flat timing of the run 17 layout, and run 20 reads the hand-off views
+back. The row of run 18 is from flat run flat-e6f91040 on the flow's own
+parasitics. From run 10 on, a row at the sign-off stage gives the sign-off
 command's figures, and a row at the route stage the flow's own figures or
 those of flat timing where that was run: the second row of run 12 is from
 the top's first sign-off run, the third from flat run flat-70803e37. Hold
