@@ -13,51 +13,51 @@ clock gates.
 
 ![Routed top level](doc/img/secunda_mst_final.png)
 
-The picture is the routed top of release 1.0, drawn by `make
+The picture is the routed top of release 1.1, drawn by `make
 picture-secunda_mst` and scaled to 900 pixels with ImageMagick.
 
-Both levels are **signed off** by the sign-off command: one `make signoff`
-from a clean checkout (run 17) gave SIGNOFF PASS at the partition and at the
-top, in both modes at SS and FF. Two of the project's own targets are still
-open and listed below: the top's core_clk insertion is 602.9 ps against
-595 ps at its 29 scan lockup latches, so the clock table check fails, and
-global routing of the top ends 2 tracks over. The block is therefore not
-closed against every target of its plan. Release 1.0 is commit 8befe9b,
-the commit of that run, with these two items open; `signoff run --release`
-was not run.
+Both levels are **signed off** by the sign-off command, and the block meets
+every target of its plan but one. One `make signoff` from a clean checkout
+of commit f9c7667 (run 22) gave SIGNOFF PASS at the partition and at the
+top, in both modes at SS and FF, and every project check passed, the clock
+table included. That commit is release 1.1. The one open target is the top's
+global overflow, 7 tracks over the adjusted capacity with no marker after
+detailed routing. The release bars (`signoff run
+signoff/LEVEL.toml --release`) passed at both levels on the same layouts.
 
 ## Targets against measured results
 
 The targets of the specification are listed below against what was
-measured. Every figure comes from run 17, one `make signoff` in one go from
-a clean checkout of commit 8befe9b (release 1.0): the recorded sign-off
-runs of both levels, flat run flat-caf30527 and share run flat-38e798ce, and the
-scan shift check, all on that layout. Timing is with extracted parasitics,
-5% derates and the specification's uncertainty.
+measured. Every figure comes from run 22, one `make signoff` in one go from
+a clean checkout of commit f9c7667 (release 1.1): the recorded sign-off
+runs of both levels, flat runs flat-5170cfb5 and flat-4ddadb82, and the scan
+shift check, all on that layout. Timing is with extracted parasitics, 5%
+derates and the specification's uncertainty.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** |
-| Setup at SS, both modes | no negative slack | +305.2 ps partition, +23.9 ps top |
-| Hold at SS and FF, both modes | no negative slack | +13.6 ps partition, +7.0 ps top |
-| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.9 ps (func, SS), hold +7.0 ps (func, FF); shift +2,418.1 ps and +8.5 ps |
-| core_clk insertion, every sink with partition leaves | at most 595 ps | **602.9 ps** at the 29 lockup latches' falling edge (open); 569.8 ps at every flop and SRAM |
-| core_clk skew across the domain | at most 100 ps | 97.8 ps (64.7 ps without the latches) |
+| Setup at SS, both modes | no negative slack | +305.2 ps partition, +52.8 ps top |
+| Hold at SS and FF, both modes | no negative slack | +13.6 ps partition, +9.1 ps top |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack, every register timed | setup +52.8 ps (func, SS), hold +9.1 ps (func, FF); shift +709.4 ps and +9.1 ps; 0 registers without a clock in all four sessions |
+| core_clk insertion, every sink with partition leaves | at most 595 ps | 575.2 ps (a lockup latch's opening edge); 568.2 ps at the latest flop |
+| core_clk skew across the domain | at most 100 ps | 79.2 ps (FF) |
 | rx_clk0..7 insertion and skew | 350 ps, 80 ps | 180.1 ps, 6.0 ps |
-| link_clk insertion and skew | 350 ps, 80 ps | 62.5 ps, 0.9 ps |
-| Enable setup slack at the 13 gates | no negative slack | 447.3 ps (packer) to 657.2 ps |
+| link_clk insertion and skew | 350 ps, 80 ps | 62.7 ps, 1.0 ps |
+| Enable setup slack at the 13 gates | no negative slack | 437.3 ps (packer) to 640.2 ps |
 | core_clk flops behind a regional gate | at least 80% | 93.05% (of 13,161) |
-| SLVT share of cells | at most 32% | 1.41% of 197,781 |
+| SLVT share of cells | at most 32% | 1.24% of 197,650 |
 | Static IR drop | 0.5% partition, 2.5% top | 0.18% partition, 2.42% top |
 | DRC and LVS | clean | 0 judged markers and LVS clean at both levels |
 | Throughput, `bench_mtp_cycles` | at most 64 | 64 (`secunda_mst:test=workload`) |
 | Coverage of lines and branches | at least 90% | 100% and 100% partition, 94.3% and 93.0% top |
-| Mutants killed, all and control | sign-off's bars | 96.7% and 90.0% partition, 86.7% and 80.0% top |
+| Mutants killed, all and control | sign-off's bars | 96.7% and 90.0% partition, 90.0% and 90.0% top |
 | Scan shift through every chain | every chain passes | 4 chains (3,705 flops) partition, 38 chains (39,953 flops, 29 lockup latches) top |
+| Hand-off views read back | every check | 20 of 20 checks at each level, each of 12 spoiled cases caught |
 | Partition cells | about 16,000 at depth 24 | 15,999 at synthesis, 18,617 placed |
-| Top cells | about 39,000; ceiling 32,000, sign-off's bar 1.5 times that | 38,685 at synthesis, 48,837 placed |
-| Whole block, placed | about 192,000 | 197,781 cells, flat |
+| Top cells | about 39,000; ceiling 32,000, sign-off's bar 1.5 times that | 38,685 at synthesis, 48,706 placed |
+| Whole block, placed | about 192,000 | 197,650 cells, flat |
 
 ## What is closed and what is open
 
@@ -70,76 +70,82 @@ Closed:
   `doc/scan_chains.rst`, generated by `tests/flat/clock_table.py` and
   `tests/scan/scan_shift.py`).
 - Both levels from RTL to GDS and their hand-off views (`make
-  handoff-LEVEL`), rebuilt bit for bit from a clean checkout in run 17.
-- The top's grid: straps on every layer from M5 to M9, each supply
-  connection between adjacent layers, every M9 strap a supply pin, and the
-  abstract LEF's obstructions cut back to the L so that the notch is free
-  (run 16).
-- Hold repair at its causes: the top's chains are stitched again by clock
-  region behind the tree with 29 lockup latches, the top repairs once on
-  extracted wires with the dont-use list, and the routed top holds 2,612
-  hold buffers instead of 22,815 (runs 14 and 16).
-- The partition's timing view against flat timing at its pins (run 15).
-- Tests: a rate check of one MTP, random line lengths for the payload
-  calculator's window, VSYNC high at lock and at relock (with the RTL fix
-  that the relock test found), and an assertion that every regional gate is
-  open through core reset and four cycles after it, seen to fail on a copy
-  with the gates closed.
-- CI passed on a clean checkout of commit 8befe9b in 14.2 minutes, with
+  handoff-LEVEL`), rebuilt from a clean checkout in run 22.
+- core_clk insertion at every sink. Each scan lockup latch opens on the
+  falling edge, which leaves every tree buffer 1 to 2.5 ps later than the
+  rising edge, and now takes its clock from a net of its flop's tree whose
+  falling edge comes no later than the flop's rising edge, placed beside
+  that net's driver (run 18). The clock table lists the latches apart from
+  the flops and SRAMs of each region.
+- Flat timing times every register in both modes. Each session counts the
+  registers that no clock edge reaches and fails on any. On the release-1.0
+  layout shift left 12,254 registers behind the regional gates untimed;
+  the shift sessions now hold the gates' own SE pins at 0 (run 19).
+- The hand-off views read back as a chip would read them (`make
+  test-handoff-LEVEL`, run 20): Liberty at SS, TT and FF under one instance,
+  port lists and pin shapes of LEF, netlist, Liberty and GDS, and the LEF
+  beside a small chip floorplan. The top's abstract now leaves Pad free for
+  the chip's grid and opens M4 and M5 round each pin, which the release-1.0
+  views did not.
+- The layout tool's own commands are called through procedures in
+  `tools/layout_commands.tcl`, so the flow's scripts keep to OpenROAD's
+  commands.
+- Tests for the surviving mutants: the gates' four-cycle states at the
+  regions, a link reset pulse between two link_clk edges, and the exact
+  high-water level (run 21).
+- The top's grid, hold repair at its causes and the partition's view
+  accuracy, as in release 1.0 (runs 14 to 16).
+- CI passed on a clean checkout of commit f9c7667 in 13.4 minutes, with
   `make signoff` running beside it.
 
-Open, each with its row in `signoff/pending` where it has one:
+Open, with its row in `signoff/pending`:
 
-- **Global overflow of the top** (`top_global_overflow`): 2 tracks over
-  the adjusted capacity at the top's only global route, a bus strip edge
-  beside the M6 supply strap and an M3 edge at the inner corner of the L,
-  each with free tracks; detailed routing leaves no marker. Eight attempts
-  in run 16 took it from 82 to 2.
-- **core_clk insertion** (`top_core_clk_insertion`): 602.9 ps at SS
-  against 595 ps in flat run flat-caf30527, at the 29 scan lockup latches
-  of the top's chains. A latch opens on the falling edge, which reaches
-  the leaf trees about 49 ps after the rising edge that the flops of the
-  same leaf use (553.5 ps and 602.9 ps at the latch behind
-  `u_gate_port7.en_q`). The flops and SRAMs reach 569.8 ps. This was found
-  in the release run and no fix was tried; the clock table check, and so
-  `make signoff`, fails on it.
+- **Global overflow of the top** (`top_global_overflow`): 7 tracks over
+  the adjusted capacity at the top's only global route, one each on seven
+  horizontal edges of the bus strip, five of them in the column at x
+  147.6 um, with free tracks beside them; detailed routing leaves no
+  marker. It was 2 in release 1.0 and moved with the latches' clock wires.
+  The ninth attempt, the VDD and VSS straps of M5 half a pitch apart, moved
+  it to other strip edges and left it at 6 on the first build of the latch
+  fix (run 18).
 
 Known weaknesses, found by the testbenches' authors, by the project's own
 checks or by reasoning:
 
-- The largest hold class left is functional paths between regions (1,704
-  of the 2,612 hold buffers), most of them into the packer's region from
-  the ungated leaf trees and the rate buffer pairs, whose ends share only
-  the trunk. The packer's payload
-  calculator lies along the bus strip near the ports whose rate marks it
-  reads, so the packer's gated tree spans the die; holding it in the west
-  leg did not fit (run 16).
-- The top's IR drop, 2.42%, lies 0.08 points under its 2.5% share, at the
-  SRAM on the west leg's edge, and rests on the assumed 4 mW per SRAM.
-- Flat timing may leave the top's registers behind regional gates untimed
-  in shift mode, since OpenSTA passes no clock edge through a gate whose
-  test enable is held at 1 and the flat sessions read the kit's Liberty.
-  This was seen on one path in run 15 and not confirmed by a run of its
-  own; sign-off times those registers.
+- The balance pads and the trunk pass the falling edge later than the
+  rising edge, so a sink that uses the falling edge must be placed by hand
+  on the tree, as the latches are. Pads built as inverter pairs would
+  remove the difference at its source and were not tried.
+- The top's IR drop lies 0.08 points under its 2.5% share, at the SRAM
+  on the west leg's edge, and rests on the assumed 4 mW per SRAM.
+- The flat shift sessions hold the gates' SE pins at 0, which also times
+  the gates' enable checks in shift, a small pessimism. The count of
+  unclocked registers checks that a clock edge arrives, not that every
+  check of the register is made.
 - The second clock balance step measures the partitions' leaves through
   the insertion that the partition's view gives at its fastest input slew,
   so a partition region reads a few ps early there. Flat timing measures
   the true leaves.
+- The hand-off views are written in `func` only, so `test_mode` and
+  `scan_en` are untimed in them, and only 9 top pins and 6 partition pins
+  are routed by the read-back. The SPEF and hand-off SDC are not read back.
 - The 4K60 frame run uses a 3-line vertical blank instead of 90 to keep the
   testbench within its time budget; a 25-line blank on a second port checks
   that the rate is held.
 - Parity errors cannot be injected from the ports, so `PARITY_ERRORS` is only
   checked at 0.
-- Eight top mutants and three partition mutants survive. One top mutant
+- Five top mutants and three partition mutants survive. One top mutant
   (the underflow toggle's reset value) and one partition mutant (the lock
   hit counter's code) are argued equivalent. Two in the payload
   calculator's MTP count change only the saturation flag, which needs a
-  window of about 83 ms. Three in the gate state machine shorten its
-  four-cycle states by a few cycles, which no register read can see. One
-  moves the packer's high-water mark by four entries, and the link reset
-  synchronizer's bypass survives; no test was written for either. The two
+  window of about 83 ms, and the bench may neither shorten the RTL's limit
+  nor deposit a count. One in the packer's count of slot pairs in flight
+  delays a pair by a cycle with no effect at the ports, and one holds the
+  state of rate-buffer region 10 so that it runs four cycles early, which
+  only a register read in those four cycles could see (run 21). The two
   other partition mutants need a stream that the source model cannot make
-  or a finer heartbeat check.
+  or a finer heartbeat check. The top's bench holds twelve runs, the most that the
+  sign-off command takes, so a further test must join an existing run.
 
 ## RTL freeze
 
@@ -160,7 +166,7 @@ limits.
 | `rtl/` | SystemVerilog RTL: `common/` wrappers and shared units, `port/` the partition, `top/` the top level |
 | `model/` | reference models of both levels and the SRAM simulation model |
 | `tb/` | self-checking testbenches of both levels and the ring master |
-| `tests/` | the project's own checks (four-state reset check, scan shift simulation, flat timing, clock table, shares) and the failing cases that each must catch |
+| `tests/` | the project's own checks (four-state reset check, scan shift simulation, flat timing, clock table, shares, hand-off read-back) and the failing cases that each must catch |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan, trunk, region balance, routing and check scripts, and the flow settings of each level by stage |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -176,18 +182,21 @@ on both levels, takes the partition through synthesis, floorplan, scan and
 global placement with its constraint and floorplan checks and an
 equivalence check of the placed netlist, runs the four-state reset check of
 both levels with its failing cases, runs the early sign-off of both levels,
-and takes the partition to GDS for its scan shift check and that check's
-failing cases. CI passed on a clean checkout of commit 8befe9b in 14.2 minutes on 15 cores, while `make signoff` ran beside it.
+takes the partition to GDS for its scan shift check and that check's
+failing cases, and times the routed partition flat in both modes at SS and
+FF with the count of registers without a clock. CI passed on a clean checkout of commit f9c7667 in 13.4 minutes on 15
+cores, while `make signoff` ran beside it.
 
 `make signoff` builds both levels to GDS with their hand-off views and
 pictures, runs the sign-off command on each level (recorded), and then the
 project's own checks: the four-state reset check, the scan shift
 simulation through every chain of both levels (which also writes the chain
 table of the integration notes), flat timing across the hierarchy in both
-modes at SS and FF, the clock table and the gated-flop and SLVT shares,
-each with its failing case. Run 17 is that target in one go from a clean
-checkout, on 15 cores in 99 minutes; it ended with an error, from the
-clock table check alone. `make handoff-LEVEL` writes a
+modes at SS and FF with the count of registers without a clock, the clock
+table and the gated-flop and SLVT shares, each with its failing case, and
+the read-back of both levels' hand-off views with its spoiled cases. Run 22
+is that target in one go from a clean checkout, on 15 cores in
+108 minutes, ending without error. `make handoff-LEVEL` writes a
 level's GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner,
 from constraints without driving cells), netlist, SPEF and the constraints
 of each mode into `build/LEVEL/handoff/`; the integration notes list them.
