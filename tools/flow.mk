@@ -20,6 +20,11 @@ PNR_RUN  = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 # Commands of the layout tool's own, which the flow's hooks call by procedure
 export PNR_COMMANDS := $(abspath tools/layout_commands.tcl)
 PNR_COMMAND_FILES   := tools/layout_commands.tcl
+
+# The same for the ECO scripts, apart so that an ECO's procedures leave the
+# levels' own layout stages as they are
+export ECO_COMMANDS := $(abspath tools/eco_commands.tcl)
+ECO_COMMAND_FILES   := tools/eco_commands.tcl
 PNR_VARS = OPENROAD_EXE=$(PNR_EXE)
 
 # ---------------------------------------------------------------------------
