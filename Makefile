@@ -95,6 +95,10 @@ $(1)_CHECK_CASES  ?= $$(wildcard tests/cases/floorplan_*.tcl)
 $(1)_DEPS         ?=
 $(1)_EXTRA_INPUTS ?=
 endef
+
+# ECOs are levels of their own, on copies of the tree
+-include $(wildcard eco/*/eco.mk)
+
 $(foreach level,$(LEVELS),$(eval $(call level_defaults,$(level))))
 
 # ---------------------------------------------------------------------------
@@ -116,7 +120,7 @@ endef
 # Inputs shared by several stages. The views of the macros are hashed by
 # content, so a new partition abstract redoes the top's layout even when the
 # top's netlist is unchanged.
-sdc_files    = $(wildcard constraints/$(1)_*.sdc) constraints/common_margins.sdc
+sdc_files    = $(wildcard constraints/$($(1)_TOP)_*.sdc) constraints/common_margins.sdc
 views        = $($(1)_LEFS) $($(1)_LIBS_SS)
 layout_files = $($(1)_CONFIG) $($(1)_LAYOUT_FILES) $($(1)_HOOKS) $(LAYOUT_HOOKS) $(PNR_COMMAND_FILES) \
                $(call sdc_files,$(1)) $(call views,$(1))
@@ -128,7 +132,7 @@ clock_files  = $($(1)_CLOCK_FILES) $($(1)_HOOKS) $(CLOCK_HOOKS) $(PNR_COMMAND_FI
 route_files  = $($(1)_ROUTE_FILES) $(ROUTE_HOOKS) $(PNR_COMMAND_FILES) $(call sdc_files,$(1)) $(call views,$(1))
 CLOCK_HOOKS  = flow/post_cts.tcl
 ROUTE_HOOKS  = flow/route_finish.tcl flow/route_eco.tcl
-results      = $(abspath $(BUILD)/$(1)/orfs/results/asap7/$(1)/base)
+results      = $(abspath $(BUILD)/$(1)/orfs/results/asap7/$($(1)_TOP)/base)
 logs         = $(BUILD)/$(1)/logs
 
 # ---------------------------------------------------------------------------
@@ -505,11 +509,14 @@ test-flat:
 # Each level's run is recorded. A failing run does not stop the rest, and
 # the target fails at the end if any step failed.
 OWN_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck scan-hdmi_port scan-secunda_mst test-scan \
-              flat-timing clock-table shares test-flat test-handoff-hdmi_port test-handoff-secunda_mst
+              flat-timing clock-table shares test-flat test-handoff-hdmi_port test-handoff-secunda_mst \
+              $(ECO_OWN_CHECKS)
 
-signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda_mst
+# ECOs follow the levels that they change.
+signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda_mst \
+         $(foreach level,$(ECO_LEVELS),synth-$(level) handoff-$(level) picture-$(level))
 	@status=0; \
-	for level in hdmi_port secunda_mst; do \
+	for level in hdmi_port secunda_mst $(ECO_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 	  tail -1 $(BUILD)/signoff_$$level.log; \
@@ -560,23 +567,23 @@ handoff_work = $(if $(HANDOFF_WORK),$(HANDOFF_WORK)/$(1),$(BUILD)/$(1)/handoff_c
 # $(call handoff_check,LEVEL,VIEWS,FOLDER): every check of one set of views.
 # A step that fails leaves its checks out, and the verdict fails them.
 handoff_check = rm -rf $(3) && mkdir -p $(3); \
-  $(HANDOFF_PYTHON) tests/handoff/views.py netlist --level $(1) --views $(2) --out $(3) \
+  $(HANDOFF_PYTHON) tests/handoff/views.py netlist --level $($(1)_TOP) --views $(2) --out $(3) \
     > $(3)/netlist.log 2>&1 || true; \
   for corner in ss tt ff; do \
-    HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$corner HANDOFF_LIB=$(2)/$(1)_$$corner.lib HANDOFF_OUT=$(3) \
+    HANDOFF_LEVEL=$($(1)_TOP) HANDOFF_CORNER=$$corner HANDOFF_LIB=$(2)/$($(1)_TOP)_$$corner.lib HANDOFF_OUT=$(3) \
       HANDOFF_WRAPPER=$(3)/one_instance.v HANDOFF_PORTS=$(3)/netlist_ports.txt \
       HANDOFF_EXCEPTIONS=tests/handoff/untimed_ports.txt HANDOFF_CLOCKS='$($(1)_CLOCKS)' \
       $(HANDOFF_STA) -no_splash -no_init -threads 1 -exit tests/handoff/liberty_view.tcl \
       > $(3)/liberty_$$corner.log 2>&1 || true; \
   done; \
-  $(HANDOFF_PYTHON) tests/handoff/views.py compare --level $(1) --views $(2) --out $(3) \
+  $(HANDOFF_PYTHON) tests/handoff/views.py compare --level $($(1)_TOP) --views $(2) --out $(3) \
     --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt > $(3)/compare.log 2>&1 || true; \
-  HANDOFF_LEF=$(2)/$(1).lef HANDOFF_CHIP=tests/handoff/$(1)_chip.v HANDOFF_CHIP_TOP=$(1)_chip \
+  HANDOFF_LEF=$(2)/$($(1)_TOP).lef HANDOFF_CHIP=tests/handoff/$($(1)_TOP)_chip.v HANDOFF_CHIP_TOP=$($(1)_TOP)_chip \
     HANDOFF_TECH_LEF=$(TECH_LEF) HANDOFF_CELL_LEFS='$(CELL_LEFS)' HANDOFF_SITE=asap7sc7p5t \
     HANDOFF_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl HANDOFF_ROUTING_LAYERS=M2-M7 \
     HANDOFF_PIN_LAYERS_H=M4 HANDOFF_PIN_LAYERS_V=M5 HANDOFF_OUT=$(3) \
     $(PNR_RUN) tests/handoff/chip_route.tcl > $(3)/route.log 2>&1 || true; \
-  $(HANDOFF_PYTHON) tests/handoff/views.py verdict --level $(1) --out $(3)
+  $(HANDOFF_PYTHON) tests/handoff/views.py verdict --level $($(1)_TOP) --out $(3)
 
 # The views must pass every check, and each case (tests/cases/handoff_*.py)
 # spoils a copy of one view so that the check its "fails:" line names fails
@@ -590,7 +597,7 @@ test-handoff-%: FORCE
 	  name=$$(basename $$case .py); folder=$(call handoff_work,$*)/$$name; \
 	  expected=$$(sed -n 's/^# fails: //p' $$case); check=$${expected%% *}; pattern=$${expected#* }; \
 	  rm -rf $$folder && mkdir -p $$folder; \
-	  if ! $(HANDOFF_PYTHON) $$case $(BUILD)/$*/handoff $$folder/spoiled $* > $$folder/spoil.log 2>&1; then \
+	  if ! $(HANDOFF_PYTHON) $$case $(BUILD)/$*/handoff $$folder/spoiled $($*_TOP) > $$folder/spoil.log 2>&1; then \
 	    echo "$$name: the views could not be spoiled"; tail -3 $$folder/spoil.log; status=1; \
 	  elif ($(call handoff_check,$*,$$folder/spoiled,$$folder/check)) > $$folder/check.log 2>&1; then \
 	    echo "$$name: every check passed the spoiled views"; status=1; \
@@ -605,3 +612,6 @@ test-handoff-%: FORCE
 
 .PHONY: ci ci-function ci-early ci-flow test-xcheck test-scan signoff flat-timing clock-table shares test-flat FORCE
 FORCE:
+
+# Own checks of each ECO's layout
+-include $(wildcard eco/*/checks.mk)

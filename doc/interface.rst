@@ -551,12 +551,13 @@ bus. A register read of a region that is not running answers ERROR. In
 9.1 Top node, ring_clk
 ----------------------
 
-The top node's own registers are listed below.
+The top node's own registers are listed below. The ID gives the revision of
+the top (section 9.5).
 
 =======  ============  ====  ===========  =========================================
 Addr     Name          Acc   Reset        Bits
 =======  ============  ====  ===========  =========================================
-0x00     ID            RO    0x5EC00001   identification
+0x00     ID            RO    0x5EC0000R   identification, R the revision
 0x01     SCRATCH       RW    0            32 bits
 0x02     PORT_LOCKED   RO    0            [7:0] ``status_locked`` of each port
 0x03     NODE_STATUS   W1C   0            [0] posted write timed out
@@ -593,6 +594,11 @@ Addr       Name             Acc   Reset   Bits
 ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, registered. ``port_status``
 bit N is ``status_locked`` of port N, synchronized into core_clk, AND port
 N's region running, registered.
+
+The words dropped of RB_STATUS, UNDERFLOWS and PARITY_ERRORS count errors
+since their reset. The words dropped and PARITY_ERRORS are cleared with their
+region (section 8), UNDERFLOWS with the core reset. How the counters behave at
+the top of their range depends on the revision (section 9.5).
 
 9.3 Port node, ring_clk
 -----------------------
@@ -647,6 +653,26 @@ k) is in word 0x51 + b/4, bits [8(b mod 4)+7 : 8(b mod 4)].
 
 Lines are counted from HSYNC rising edge to HSYNC rising edge, frames from
 VSYNC rising edge to VSYNC rising edge.
+
+9.5 Revisions of the top
+------------------------
+
+Two revisions of the top exist. They differ only in the ID and in the error
+counters of the core register block, as the table below gives. The partition,
+the ports, every other register and the MTP output are the same in both.
+
+==========  ===========  ==========================================================
+Revision    ID           Error counters at the top of their range
+==========  ===========  ==========================================================
+1           0x5EC00001   wrap to 0 and go on counting
+2           0x5EC00002   hold at all ones until their reset
+==========  ===========  ==========================================================
+
+In revision 2 the words dropped of each RB_STATUS word hold at 0xFFFF, and
+UNDERFLOWS and PARITY_ERRORS at 0xFFFFFFFF. PARITY_ERRORS can count up to
+eight words in one cycle, and a sum that would pass 0xFFFFFFFF gives
+0xFFFFFFFF. A counter that holds still sets its IRQ_STATUS bit on each new
+error, and its reset clears it to 0 as in revision 1.
 
 10 Requests that meet
 =====================

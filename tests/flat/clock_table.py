@@ -49,6 +49,16 @@ def read_session(folder):
     return {"summary": summary, "run": run, "inputs": lines, "sinks": sinks, "gates": gates}
 
 
+def signoff_name(lines):
+    """Sign-off folder that the sessions' netlist came from, None for other netlists."""
+    for line in lines:
+        role, path = line.split()[:2]
+        parts = path.split("/")
+        if role == "netlist" and parts[-4:-3] == ["signoff"] and parts[-2:] == ["layout", "final.v"]:
+            return parts[-3]
+    return None
+
+
 def region_name(gate):
     found = re.search(r"u_gate_(\w+?)[./]", gate)
     return found.group(1) if found else gate
@@ -111,7 +121,10 @@ def main():
     level = sessions["SS"]["summary"].get("top")
     if level not in (inputs.TOP, inputs.PARTITION):
         inputs.fail(TAG, "the sessions name no level (%s)" % level)
-    doc = args.doc or (os.path.join(inputs.ROOT, "doc", "clock_table.rst") if level == inputs.TOP
+    # The table of sessions from another sign-off folder, such as an ECO's,
+    # goes beside the sessions to avoid overwriting the release's table.
+    own = signoff_name(sessions["SS"]["inputs"]) in (None, level)
+    doc = args.doc or (os.path.join(inputs.ROOT, "doc", "clock_table.rst") if level == inputs.TOP and own
                        else os.path.join(out, "clock_table_%s.rst" % level))
 
     rows = []       # (figure, value, limit text, verdict, where)

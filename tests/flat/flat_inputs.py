@@ -26,8 +26,11 @@ def add_arguments(parser):
     parser.add_argument("--level", default=TOP, choices=(TOP, PARTITION),
                         help="whole block, or the partition by itself")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
-    parser.add_argument("--from-flow", action="store_true",
-                        help="read build/LEVEL/final.v and final.spef in place of the sign-off outputs")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--from-flow", action="store_true",
+                       help="read build/LEVEL/final.v and final.spef in place of the sign-off outputs")
+    source.add_argument("--signoff", metavar="NAME",
+                       help="sign-off outputs of the level in build/signoff/NAME, by default the level's own")
     parser.add_argument("--top-netlist", help="netlist of the level in place of the default")
     parser.add_argument("--copy-netlist", help="netlist of the partition copies in place of the default")
     parser.add_argument("--top-spef", help="parasitics of the level at every corner in place of the default")
@@ -49,12 +52,18 @@ def netlist_roles(args):
     return list(zip(("netlist", "netlist_copy"), netlists(args)))
 
 
+def signoff_folder(args, level):
+    """Sign-off output folder of a level. The copies read the partition's own."""
+    name = args.signoff if level == args.level and args.signoff else level
+    return os.path.join(args.build, "signoff", name)
+
+
 def netlists(args):
     """Netlist of the level, then the partition's when the level holds copies."""
     def default(level):
         if args.from_flow:
             return os.path.join(args.build, level, "final.v")
-        return os.path.join(args.build, "signoff", level, "layout", "final.v")
+        return os.path.join(signoff_folder(args, level), "layout", "final.v")
     files = [args.top_netlist or default(args.level)]
     if args.level == TOP:
         files.append(args.copy_netlist or default(PARTITION))
@@ -66,7 +75,7 @@ def spef(args, level, corner):
         return args.top_spef
     if args.from_flow:
         return os.path.join(args.build, level, "final.spef")
-    return os.path.join(args.build, "signoff", level, "parasitics", corner + ".spef")
+    return os.path.join(signoff_folder(args, level), "parasitics", corner + ".spef")
 
 
 def make_variable(name):
