@@ -506,24 +506,41 @@ test-flat:
 # ---------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command, the project's checks
 # ---------------------------------------------------------------------------
-# Each level's run is recorded. A failing run does not stop the rest, and
-# the target fails at the end if any step failed.
-OWN_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck scan-hdmi_port scan-secunda_mst test-scan \
-              flat-timing clock-table shares test-flat test-handoff-hdmi_port test-handoff-secunda_mst \
-              $(ECO_OWN_CHECKS)
+# The partition is signed off first, since the top's run reads its result.
+# The top and each ECO are then signed off side by side, and the checks of
+# the levels and those of the ECOs run as two chains side by side, which
+# share no output. The levels' runs are recorded. An ECO's run is compared
+# with its recorded figures, because two runs that record at once would
+# write runs/signoff.csv together. A failing run or check does not stop the
+# rest, and the target fails at the end if any failed.
+LEVEL_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck scan-hdmi_port scan-secunda_mst test-scan \
+                flat-timing clock-table shares test-flat test-handoff-hdmi_port test-handoff-secunda_mst
+OWN_CHECKS   ?= $(LEVEL_CHECKS) $(ECO_OWN_CHECKS)
 
-# ECOs follow the levels that they change.
+# $(call signoff_level,LEVEL,OPTIONS)
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out $(BUILD)/signoff/$(1) \
+  > $(BUILD)/signoff_$(1).log 2>&1
+
+# $(call check_chain,CHECKS): each check in turn, failing at the end if any failed
+check_chain = failed=0; for check in $(1); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+  exit $$failed
+
 signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda_mst \
          $(foreach level,$(ECO_LEVELS),synth-$(level) handoff-$(level) picture-$(level))
 	@status=0; \
-	for level in hdmi_port secunda_mst $(ECO_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$level \
-	    > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
-	  tail -1 $(BUILD)/signoff_$$level.log; \
+	$(call signoff_level,hdmi_port,--record) || status=1; \
+	tail -1 $(BUILD)/signoff_hdmi_port.log; \
+	pids=""; \
+	($(call signoff_level,secunda_mst,--record)) & pids="$$pids $$!"; \
+	for level in $(ECO_LEVELS); do \
+	  ($(call signoff_level,$$level,)) & pids="$$pids $$!"; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in secunda_mst $(ECO_LEVELS); do tail -1 $(BUILD)/signoff_$$level.log; done; \
+	($(call check_chain,$(LEVEL_CHECKS))) & levels=$$!; \
+	($(call check_chain,$(ECO_OWN_CHECKS))) & ecos=$$!; \
+	wait $$levels || status=1; \
+	wait $$ecos || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -534,8 +551,12 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION  ?= lock,design,bench,mutants,coverage
 
-ci: ci-function xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early scan-hdmi_port test-scan \
+ci: ci-benches xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early scan-hdmi_port test-scan \
     flat-hdmi_port
+
+# The ECOs' benches run beside the levels' own, which share no file with them.
+ci-benches:
+	$(MAKE) --no-print-directory -j 2 ci-function $(ECO_CI)
 
 ci-function:
 	$(SIGNOFF) run signoff/hdmi_port.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) \
@@ -610,7 +631,7 @@ test-handoff-%: FORCE
 	done; \
 	exit $$status
 
-.PHONY: ci ci-function ci-early ci-flow test-xcheck test-scan signoff flat-timing clock-table shares test-flat FORCE
+.PHONY: ci ci-benches ci-function ci-early ci-flow test-xcheck test-scan signoff flat-timing clock-table shares test-flat FORCE
 FORCE:
 
 # Own checks of each ECO's layout

@@ -579,6 +579,13 @@ metal 0.072 um. The obstruction stays over the block's own wire behind each
 pin. The partition's LEF needs neither change, because its pins reach its
 edge and it has no obstruction above M5.
 
+Revision 2 of the top, made by the change in *ECO 1: error counters that
+hold at all ones*, has its own views, written by ``make
+handoff-secunda_mst_eco1`` into ``build/secunda_mst_eco1/handoff/`` under
+the same file names. Its ports, pins and outline are those of revision 1,
+and a chip that takes revision 2 replaces every view of the top. The
+partition's views do not change.
+
 8.2 Accuracy of the partition's view
 ------------------------------------
 

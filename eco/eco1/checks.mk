@@ -11,9 +11,11 @@ ECO1 ?= secunda_mst_eco1
 # ---------------------------------------------------------------------------
 # Flat timing, clock table and shares
 # ---------------------------------------------------------------------------
+# Two sessions at a time, since make signoff runs the levels' flat timing
+# beside it.
 flat-timing-eco1:
 	$(FLAT_ENV) $(PYTHON) tests/flat/flat_timing.py --build $(BUILD) --signoff $(ECO1) \
-	  --extra-sdc tests/flat/partition_crossings.sdc --out $(BUILD)/$(ECO1)/flat
+	  --extra-sdc tests/flat/partition_crossings.sdc --out $(BUILD)/$(ECO1)/flat --jobs 2
 
 clock-table-eco1:
 	$(PYTHON) tests/flat/clock_table.py --build $(BUILD) --out $(BUILD)/$(ECO1)/flat \

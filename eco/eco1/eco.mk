@@ -76,7 +76,7 @@ $(BUILD)/$(ECO1)/stamps/route.sha: $(ECO1_BASE)/final.gds FORCE
 
 $(BUILD)/$(ECO1)/route.def: $(BUILD)/$(ECO1)/stamps/route.sha
 	@echo "route-$(ECO1): log in $(call logs,$(ECO1))/eco_layout.log"
-	@rm -rf $(BUILD)/$(ECO1)/orfs && mkdir -p $(call results,$(ECO1)) $(call logs,$(ECO1))
+	@rm -f $(call results,$(ECO1))/5_route.odb && mkdir -p $(call results,$(ECO1)) $(call logs,$(ECO1))
 	cp $(ECO1_START).odb $(call results,$(ECO1))/5_eco_start.odb
 	cp $(ECO1_START).sdc $(call results,$(ECO1))/5_eco_start.sdc
 	$(call stock_flow,$(ECO1),run RUN_SCRIPT=$(abspath $(ECO1_DIR)/layout.tcl) RUN_LOG_NAME_STEM=eco_layout) \
@@ -132,3 +132,14 @@ test-eco1-counters: eco1-source
 	@echo "test-eco1-counters: fails on release 1.1 as it should: $$(grep -m1 'COUNTERS FAIL' $(BUILD)/$(ECO1)/counters_base/run.log)"
 
 ECO_OWN_CHECKS += eco1-counters test-eco1-counters $(ECO1_OWN_CHECKS)
+
+# ---------------------------------------------------------------------------
+# CI: the patched copy's design file and testbench, the counters bench with
+# its failing case, and the four-state check
+# ---------------------------------------------------------------------------
+.PHONY: ci-eco1
+ci-eco1: eco1-source xcheck-eco1 eco1-counters test-eco1-counters
+	$(SIGNOFF) run signoff/secunda_mst_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/ci_$(ECO1)
+
+ECO_CI += ci-eco1
