@@ -27,3 +27,17 @@ secunda_mst,setup_slack_ns,0.052806
 secunda_mst,synth_cells,38685
 secunda_mst,timed_endpoints,44106
 secunda_mst,wire_length_um,660874
+secunda_mst_eco1,bench_mtp_cycles,64
+secunda_mst_eco1,cell_area_um2,7447.14
+secunda_mst_eco1,core_area_um2,134802
+secunda_mst_eco1,die_area_um2,136452
+secunda_mst_eco1,excepted_endpoints,2320
+secunda_mst_eco1,exceptions,12
+secunda_mst_eco1,hold_slack_ns,0.008138
+secunda_mst_eco1,max_delays_ns,20.232
+secunda_mst_eco1,period_ns,0.941
+secunda_mst_eco1,power_mw,101.017
+secunda_mst_eco1,setup_slack_ns,0.044437
+secunda_mst_eco1,synth_cells,38842
+secunda_mst_eco1,timed_endpoints,44108
+secunda_mst_eco1,wire_length_um,665445
