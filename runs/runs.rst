@@ -42,9 +42,14 @@ Run    Level        Change                               Stage      WNS (ps)    
 18     secunda_mst  latches at their opening edge       route      +34.5        0            +10.4       6         0    2,525 hold buffers
 22     hdmi_port    release 1.1, clean make signoff     sign-off   +305.2       0            +13.6       0         0    63.5%, 18,617 cells
 22     secunda_mst  release 1.1, latches by drivers     sign-off   +52.8        0            +9.1        7         0    37.5%, 48,706 cells
+23     eco1         first build, resets taken directly   route      -60.1        n/r          +12.4       n/r       n/r  48,995 cells
+23     eco1         taps, held nets, BUFx4 taps          sign-off   +44.4        0            +8.1        n/r       0    37.5%, 49,011 cells
 =====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
 
-Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
+The rows of run 23 are ECO 1 on release 1.1's routed top (level
+``secunda_mst_eco1``). Its first row is the flow's own timing after the
+script's first build, and its overflow is left out, since the ECO routes
+only its changed nets over the base's global route. Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
 figures, run 15 compares the partition's timing view with flat timing
 on the layout of run 13, run 19 counts the registers without a clock in
 flat timing of the run 17 layout, and run 20 reads the hand-off views
