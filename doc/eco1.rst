@@ -93,8 +93,8 @@ are put back unchanged. Where a held wire shuts in a pin of a new cell, or
 a marker is left beside one, that cell moves to another free site and the
 route starts again. The router's check then runs with every net in place
 and must find no marker. Fill and decap cells are placed again, and the
-final stage of the top fills, extracts and streams out the layout, as for
-release 1.1.
+final stage of the top extracts and streams out the layout, as for release
+1.1.
 
 4 Targets
 =========
