@@ -103,9 +103,9 @@ flat-e6f91040 timed it with the flow's own parasitics in functional mode at
 SS and FF. The figures of the release build, with the latches beside their
 drivers and on sign-off's parasitics, are in run 22.
 
-===============================================  ==============  ==============
+================================================  ==============  ==============
 Figure (SS unless named)                          Run 17          flat-e6f91040
-===============================================  ==============  ==============
+================================================  ==============  ==============
 core_clk insertion, latest sink                   602.9 (latch)   575.7 (latch)
 core_clk insertion, latest flop                   569.8           568.2
 Latches' opening edge, earliest to latest         549.5 to 602.9  509.0 to 575.7
@@ -114,7 +114,7 @@ Worst setup, functional                           +23.9           +34.5
 Worst hold, functional, FF                        +7.0            +10.4
 Hold buffers of the routed repair                 2,612           2,525
 Global overflow                                   2               6
-===============================================  ==============  ==============
+================================================  ==============  ==============
 
 The worst setup path is no longer a latch's half-cycle path but the
 underflow counter of the core registers behind its synchronizer. The

@@ -25,17 +25,17 @@ below, extracted with the kit's RC rules at both corners, with the sign-off
 command's figures where it ran. The base reads +63.8 ps and +12.4 ps in the
 same session.
 
-=====  ===========================================  ===========  ========  ======================================
-Build  Change                                       Setup (ps)   Hold (ps) Result
-=====  ===========================================  ===========  ========  ======================================
-1      gates at their registers, resets taken       -60.1        +12.4     a base path slowed by 124 ps
+=====  ===========================================  ===========  =========  ======================================
+Build  Change                                       Setup (ps)   Hold (ps)  Result
+=====  ===========================================  ===========  =========  ======================================
+1      gates at their registers, resets taken       -60.1        +12.4      a base path slowed by 124 ps
        directly
-2      taps at the reset and port drivers           +36.0        +12.4     880 nets rerouted, 161 of them
-                                                                           untouched
-3      every untouched net held for the route       +35.5        +12.4     new cells shut in, a marker left
-4      shut-in cells moved, markers cleared         +44.4 (SO)   +7.8 (SO) 3 pins over the slew limit
-5      taps of BUFx4 in place of BUFx2              +44.4 (SO)   +8.1 (SO) sign-off passed
-=====  ===========================================  ===========  ========  ======================================
+2      taps at the reset and port drivers           +36.0        +12.4      880 nets rerouted, 161 of them
+                                                                            untouched
+3      every untouched net held for the route       +35.5        +12.4      new cells shut in, a marker left
+4      shut-in cells moved, markers cleared         +44.4 (SO)   +7.8 (SO)  3 pins over the slew limit
+5      taps of BUFx4 in place of BUFx2              +44.4 (SO)   +8.1 (SO)  sign-off passed
+=====  ===========================================  ===========  =========  ======================================
 
 (SO) marks the sign-off command's figures, the worst over both modes and
 all corners.
