@@ -33,23 +33,28 @@ Run    Level        Change                               Stage      WNS (ps)    
 12     secunda_mst  first route                          route      n/r          n/r          n/r         1,175     6    n/r
 12     secunda_mst  strip without vias, pins inset       route      met          0            -23.7       97        0    n/r
 12     secunda_mst  strip vias back, north pin gaps      route      +21.6        0            +3.5        177       0    n/r
-13     secunda_mst  IR fixes, region balance on wires   sign-off   +30.4        0            +11.3       82        791  38.6%, 69,357 cells
-14     secunda_mst  hold buffers by class, restitch     tree       +67.1        0            +10.1       n/r       n/r  1,623 hold buffers
-16     secunda_mst  M5 to M9 grid, 0.288 um M6          sign-off   +85.7        0            +7.8        5         0    IR 2.62%
-16     secunda_mst  M7 out of the band, 0.544 um M6     route      +41.5        0            +12.3       2         0    2,612 hold buffers
-17     hdmi_port    release, clean make signoff         sign-off   +305.2       0            +13.6       0         0    63.5%, 18,617 cells
-17     secunda_mst  release, clean make signoff         sign-off   +23.9        0            +7.0        2         0    37.5%, 48,837 cells
-18     secunda_mst  latches at their opening edge       route      +34.5        0            +10.4       6         0    2,525 hold buffers
-22     hdmi_port    release 1.1, clean make signoff     sign-off   +305.2       0            +13.6       0         0    63.5%, 18,617 cells
-22     secunda_mst  release 1.1, latches by drivers     sign-off   +52.8        0            +9.1        7         0    37.5%, 48,706 cells
+13     secunda_mst  IR fixes, region balance on wires    sign-off   +30.4        0            +11.3       82        791  38.6%, 69,357 cells
+14     secunda_mst  hold buffers by class, restitch      tree       +67.1        0            +10.1       n/r       n/r  1,623 hold buffers
+16     secunda_mst  M5 to M9 grid, 0.288 um M6           sign-off   +85.7        0            +7.8        5         0    IR 2.62%
+16     secunda_mst  M7 out of the band, 0.544 um M6      route      +41.5        0            +12.3       2         0    2,612 hold buffers
+17     hdmi_port    release, clean make signoff          sign-off   +305.2       0            +13.6       0         0    63.5%, 18,617 cells
+17     secunda_mst  release, clean make signoff          sign-off   +23.9        0            +7.0        2         0    37.5%, 48,837 cells
+18     secunda_mst  latches at their opening edge        route      +34.5        0            +10.4       6         0    2,525 hold buffers
+22     hdmi_port    release 1.1, clean make signoff      sign-off   +305.2       0            +13.6       0         0    63.5%, 18,617 cells
+22     secunda_mst  release 1.1, latches by drivers      sign-off   +52.8        0            +9.1        7         0    37.5%, 48,706 cells
 23     eco1         first build, resets taken directly   route      -60.1        n/r          +12.4       n/r       n/r  48,995 cells
 23     eco1         taps, held nets, BUFx4 taps          sign-off   +44.4        0            +8.1        n/r       0    37.5%, 49,011 cells
+24     hdmi_port    release 1.2, clean make signoff      sign-off   +305.2       0            +13.6       0         0    63.5%, 18,617 cells
+24     secunda_mst  release 1.2, revision 1              sign-off   +52.8        0            +9.1        7         0    37.5%, 48,706 cells
+24     eco1         release 1.2, revision 2              sign-off   +44.4        0            +8.1        n/r       0    37.5%, 49,011 cells
 =====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
 
 The rows of run 23 are ECO 1 on release 1.1's routed top (level
 ``secunda_mst_eco1``). Its first row is the flow's own timing after the
 script's first build, and its overflow is left out, since the ECO routes
-only its changed nets over the base's global route. Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
+only its changed nets over the base's global route. The rows of run 24 are
+the sign-off figures of release 1.2's clean run, whose layouts are bit for
+bit those of runs 22 and 23. Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
 figures, run 15 compares the partition's timing view with flat timing
 on the layout of run 13, run 19 counts the registers without a clock in
 flat timing of the run 17 layout, and run 20 reads the hand-off views
