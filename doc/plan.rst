@@ -434,3 +434,148 @@ synchronizer flops are not scan flops. The partition and the top each have a
 self-checking testbench written from the interface specification and its
 reference model, with short synthetic video formats so that all runs of a
 bench stay under 40 seconds, and full-length lines where a case needs them.
+
+8 Spare cells
+=============
+
+8.1 Groups
+----------
+
+Both levels carry spare cells, so that a fix made after the base masks can
+be made in metal and vias alone. Spares come in groups of 14 cells, each
+with its own tie cells. The mix of a group is listed below.
+
+=====================  =====  ========================  ==============================
+Cell                   Count  Inputs tied to            Use in a fix
+=====================  =====  ========================  ==============================
+NAND2x1                2      high                      decode, AND with an inverter
+NOR2x1                 2      low                       OR with an inverter, reset gating
+INVx1                  2      one low, one high         polarity
+BUFx2                  1      low                       a short repeater or delay
+AOI21x1                1      low                       set and hold terms of a flop
+OAI21x1                1      high                      clear terms
+AO22x1                 1      low                       a two-input mux with an inverter
+TIEHIx1, TIELOx1       1 + 1                            the group's constants
+SDFHx1                 2      D low, SI and SE chained  a register bit
+=====================  =====  ========================  ==============================
+
+Every spare output is left open, apart from each spare flop's QN, which
+carries the scan chain. All cells are of the LVT flavor, like the rest of
+the logic, and a group takes 1.69 um2.
+
+8.2 Count and spread
+--------------------
+
+About 1% of each level's placed cells is spare, close to the lower end of the
+usual 1 to 2%. The registers of both levels are mostly datapath that a
+metal fix would not touch, and a fix in a control register rarely needs
+more than two flops and a dozen gates. The count is listed below against
+the placed cells of release 1.2.
+
+===========  =====================  ======  =============  ======
+Level        Placed cells, rel. 1.2  Groups  Spare cells    Share
+===========  =====================  ======  =============  ======
+Partition    18,617                 14      196            1.05%
+Top          48,722                 36      504            1.03%
+Block, flat  197,650                -       2,072          1.05%
+===========  =====================  ======  =============  ======
+
+The groups sit among the registers that a late fix most likely touches, and
+the rest are spread over the other units so that every region has at least
+one. A unit's groups are placed at the median points of equal slices of its
+flops, cut along the longer side of their spread. The groups of each unit
+are listed below.
+
+===========  ==========================================  ======  ===============
+Level        Unit                                        Groups  Clock tree
+===========  ==========================================  ======  ===============
+Partition    Ring node and port ring registers           2       ring_clk
+Partition    Rx registers                                2       rx_clk
+Partition    Formatter                                   2       core_clk
+Partition    Write port                                  1       core_clk
+Partition    Packet extraction                           2       rx_clk
+Partition    Period and timing                           1       rx_clk
+Partition    Aligners, deskew, descrambler, input reg.   2       rx_clk
+Partition    Crossing FIFO                               2       by flop
+Top          Core register block and register bridge     6       core, ungated
+Top          Ring node and top ring registers            3       ring_clk
+Top          Gate control                                2       core, ungated
+Top          Slot allocator                              3       packer gate
+Top          Packer streams                              6       packer gate
+Top          Payload calculator                          2       packer gate
+Top          Output FIFO                                 2       packer gate
+Top          MTP funnel                                  1       packer gate
+Top          Link side                                   1       link_clk
+Top          Rate-buffer controller (x8)                 1 each  its pair's gate
+Top          Rate measurement                            2       by flop
+===========  ==========================================  ======  ===============
+
+The core register block carries the most, since a new status or enable bit
+lands there. Such a bit (an interrupt source, say) takes two flops and 16 to
+18 gates with its next-state, read and interrupt logic, about six of them
+NOR2 and six inverters. The six groups there hold 12 flops, 12 NOR2 and 12
+inverters, so about twice what the bit needs by the scarcest cell. The count
+assumes that the register's write strobe, read select and the irq and read
+data nets before their flops exist in the netlist, as they do today. A
+change of a constant register field in the ring node takes one or two gates
+where a read select of that register exists.
+
+8.3 Clocks, scan and ties
+-------------------------
+
+Each spare flop takes the clock net of the nearest flop of its slice before
+the tree is built, so the tree builder includes it in that flop's leaf tree
+and a metal fix never touches the clock tree. Spares beside the core
+register block, the gate controller and the ring node are therefore on
+ungated trees, and the others on their region's gated tree, or on the
+partition clock of their unit.
+
+Each spare flop is stitched into the scan chain behind the nearest scan
+flop of its clock, with the same scan enable, so that a spare used by a fix
+stays scan tested. The top's chains are stitched again by region after the
+tree, which keeps each spare in its region's chain. The partition's four
+chains grow by 28 flops and the top's own six by 72. The chain table of
+the integration notes is generated from the layout and counts them.
+
+Every gate input is tied to one of its group's two tie cells, and each spare
+flop's D input to its tie-low. Spare gates and ties are marked dont_touch,
+so no repair sizes, buffers or removes them. Spare flops are left free,
+since the tree builder must reach their clock pins. Every spare instance is
+named ``spare_<unit>_<group>_<cell>``, for example
+``spare_core_regs_3_flop_1``.
+
+8.4 Placement
+-------------
+
+The groups are inserted after global placement and before legalization,
+so that the legalizer places them with the rest and the tree builder,
+hold repair and the scan restitch see them. The partition's placed
+utilization rises from 59.9% to 60.5%.
+
+In functional mode a spare flop holds 0 and feeds no output, so the
+equivalence checks take it as a register that nothing observes.
+
+8.5 Rules for a fix
+-------------------
+
+A fix that uses spares must follow the rules below.
+
+* State that software sees (status, enable or write-1-to-clear bits) uses
+  the ungated spares of the core register block. A gated spare holds only
+  state of its own region, cleared with that region's reset.
+* Every spare flop that a fix uses gets a synchronous reset term from its
+  unit's reset, since scan flops have no reset pin.
+* Nothing behind a regional gate may drive that gate's enable.
+* A signal from a gated region into the core register block is registered
+  beside its source first when the path does not meet timing at SS.
+* A fix only connects and disconnects pins. It adds, removes, moves and
+  resizes no cell, fill and taps included, and its sign-off configuration
+  holds the base layers.
+* A used spare flop keeps its clock, SI, SE and QN connections, so it stays
+  on its chain. Only its D input is rewired.
+
+The spares do not serve every fix. None sits in the bus strip or the port
+strip, so a fix there (a pipeline stage for the far ports, or a change at a
+gate's tap) is a base-layer change. No spare has an asynchronous clear, so a
+fix cannot act while a clock is stopped. Each group has one AO22, so a mux
+wider than a few bits needs several groups.

@@ -64,6 +64,15 @@ export SCAN_SYNC_FIRST  = *.meta*
 export PLACE_DENSITY = 0.68
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Spare groups go in after global placement, so that the legalizer, the
+# tree builder and the scan restitch see them (design specification,
+# section 8).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_PLAN            = $(FLOW_DIR)/hdmi_port/spares.tcl
+
+# ---------------------------------------------------------------------------
 # Clock tree and routing
 # ---------------------------------------------------------------------------
 include $(FLOW_DIR)/hdmi_port/clock.mk

@@ -80,6 +80,15 @@ export SCAN_SYNC_FIRST  = *.meta*
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/top_trunk.tcl
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Spare groups go in after global placement, so that the legalizer, the
+# tree builder and the scan restitch see them (design specification,
+# section 8).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_PLAN            = $(FLOW_DIR)/secunda_mst/spares.tcl
+
+# ---------------------------------------------------------------------------
 # Clock tree and routing
 # ---------------------------------------------------------------------------
 include $(FLOW_DIR)/secunda_mst/clock.mk
