@@ -123,3 +123,16 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 # Pins
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] pins.tcl]
+
+# Bus strip columns under the M5 straps: every rail there carries a via
+# stack from M2 to M5, which takes horizontal tracks on M2 and M4. Cells are
+# kept out of a narrow column over each strap, so that their pins leave
+# those tracks to the wires that run along the strip. The columns are soft,
+# since the rows' tap cells stand in them.
+# Pitch and offset of the grid's M5 straps
+set strap_pitch 5.4
+set strap_first [expr {$core_margin + 1.2 + 0.06}]
+for {set x $strap_first} {$x < $die_width - $core_margin} {set x [expr {$x + $strap_pitch}]} {
+  set column [odb::dbBlockage_create $block {*}[box_dbu $block [expr {$x - 0.27}] $strip_bottom [expr {$x + 0.27}] $south_core_top]]
+  $column setSoft
+}
