@@ -4,7 +4,7 @@
 # ===========================================================================
 
 # The same limits and bumps as the top, on the patched copy of the RTL and
-# tests and on the layout that the ECO script made from release 1.1. The
+# tests and on the layout that the ECO script made from release 1.3. The
 # sections below the views repeat the top's configuration, with the model of
 # the partition taken from the copy.
 include = ["signoff/secunda_mst.limits.toml", "signoff/secunda_mst.bumps.toml"]
@@ -21,15 +21,16 @@ gds   = "build/secunda_mst_eco1/final.gds"
 # ---------------------------------------------------------------------------
 # Frozen base and the ECO's own targets
 # ---------------------------------------------------------------------------
-# Release 1.1's routed top is the start. The ECO adds gates and keeps every
-# placed cell where it was, so placement is held along with the ports, pins,
-# outline and clock tree. Logic is not held, because the change is
+# Release 1.3's routed top, with its spare cells, is the start. The ECO adds
+# gates in free sites, uses no spare, and keeps every placed cell where it
+# was, so placement is held along with the ports, pins, outline and clock
+# tree. Logic is not held, because the change is
 # functional. Fill and decap cells are taken out for the new cells' placement
 # and put back after it, so those beside the new cells differ.
 [frozen]
 start  = "build/secunda_mst/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds gates to the routed top of release 1.1 and keeps its placement, pins and clock tree"
+reason = "ECO 1 adds gates to the routed top of release 1.3 and keeps its placement, pins and clock tree"
 
 # The script adds 289 gates and 16 buffers that tap reset and port nets at
 # their drivers, and nothing else.
@@ -52,7 +53,8 @@ max    = 0
 
 # Only the nets whose pins change are routed again: the 305 new nets and the
 # 414 nets of the base layout that gain a load or pass a register's D pin to
-# a new gate.
+# a new gate. The spares of the new base change neither count, since the
+# script adds the same cells and touches no spare.
 [[goal]]
 figure = "nets_rerouted"
 max    = 719

@@ -5,7 +5,7 @@
 
 # The ECO is a level of its own whose module is still secunda_mst. Its RTL
 # and tests are a copy of the tree with the patches of this folder applied,
-# and its layout starts from the routed top of release 1.1.
+# and its layout starts from the routed top of the base release (1.3).
 LEVELS += secunda_mst_eco1
 
 ECO1        := secunda_mst_eco1
@@ -63,7 +63,7 @@ $(ECO1_SRC)/done: $(BUILD)/$(ECO1)/stamps/source.sha
 	touch $@
 
 # ---------------------------------------------------------------------------
-# Layout: the ECO script on release 1.1's routed top
+# Layout: the ECO script on the base release's routed top
 # ---------------------------------------------------------------------------
 # The script runs in the stock flow's setting of the top, from a copy of the
 # base database, and leaves a routed database that the final stage of the

@@ -1,12 +1,14 @@
 # ===========================================================================
 # layout.tcl
-# ECO 1 on the routed top of release 1.1
+# ECO 1 on the routed top of the base release
 # ===========================================================================
 
-# The base layout has no spare cells, so every layer may change. No placed
-# cell is moved or removed: the new gates go into free sites beside the
-# registers that they feed, and only the nets whose pins change are routed
-# again. Fill cells are taken out for the edit and put back after it.
+# ECO 1 was made when the base had no spare cells, so every layer may change,
+# and it is replayed so on the base that carries them, whose spares it leaves
+# for later fixes. No placed cell is moved or removed: the new gates go into
+# free sites beside the registers that they feed, and only the nets whose
+# pins change are routed again. Fill cells are taken out for the edit and put
+# back after it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_COMMANDS)
