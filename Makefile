@@ -509,13 +509,21 @@ test-flat:
 # The partition is signed off first, since the top's run reads its result.
 # The top and each ECO are then signed off side by side, and the checks of
 # the levels and those of the ECOs run as two chains side by side, which
-# share no output. The levels' runs are recorded. An ECO's run is compared
+# share no output. The levels' runs are recorded, unless SIGNOFF_RELEASE is
+# set. An ECO's run is compared
 # with its recorded figures, because two runs that record at once would
 # write runs/signoff.csv together. A failing run or check does not stop the
 # rest, and the target fails at the end if any failed.
 LEVEL_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck scan-hdmi_port scan-secunda_mst test-scan \
                 flat-timing clock-table shares test-flat test-handoff-hdmi_port test-handoff-secunda_mst
 OWN_CHECKS   ?= $(LEVEL_CHECKS) $(ECO_OWN_CHECKS)
+
+# With SIGNOFF_RELEASE=1 every run applies the release bars and compares
+# its figures with the record instead of writing it, so that one make
+# signoff is the release run of its checkout.
+SIGNOFF_RELEASE ?=
+SIGNOFF_RECORD   = $(if $(SIGNOFF_RELEASE),--release,--record)
+SIGNOFF_COMPARE  = $(if $(SIGNOFF_RELEASE),--release)
 
 # $(call signoff_level,LEVEL,OPTIONS)
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out $(BUILD)/signoff/$(1) \
@@ -528,12 +536,12 @@ check_chain = failed=0; for check in $(1); do $(MAKE) --no-print-directory $$che
 signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda_mst \
          $(foreach level,$(ECO_LEVELS),synth-$(level) handoff-$(level) picture-$(level))
 	@status=0; \
-	$(call signoff_level,hdmi_port,--record) || status=1; \
+	$(call signoff_level,hdmi_port,$(SIGNOFF_RECORD)) || status=1; \
 	tail -1 $(BUILD)/signoff_hdmi_port.log; \
 	pids=""; \
-	($(call signoff_level,secunda_mst,--record)) & pids="$$pids $$!"; \
+	($(call signoff_level,secunda_mst,$(SIGNOFF_RECORD))) & pids="$$pids $$!"; \
 	for level in $(ECO_LEVELS); do \
-	  ($(call signoff_level,$$level,)) & pids="$$pids $$!"; \
+	  ($(call signoff_level,$$level,$(SIGNOFF_COMPARE))) & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in secunda_mst $(ECO_LEVELS); do tail -1 $(BUILD)/signoff_$$level.log; done; \
@@ -542,6 +550,20 @@ signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda
 	wait $$levels || status=1; \
 	wait $$ecos || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Power baseline from the sign-off runs
+# ---------------------------------------------------------------------------
+# Writes the power document from the runs in build/signoff, after make
+# signoff. POWER_RUN names the run in the document.
+POWER_RUN ?= the last make signoff
+
+power-table:
+	$(PYTHON) doc/gen_power_table.py doc/power_table.rst "$(POWER_RUN)" \
+	  hdmi_port $(BUILD)/signoff/hdmi_port $(BUILD)/hdmi_port/final.v designs/hdmi_port.json \
+	  secunda_mst $(BUILD)/signoff/secunda_mst $(BUILD)/secunda_mst/final.v designs/secunda_mst.json \
+	  $(foreach level,$(ECO_LEVELS),$(level) $(BUILD)/signoff/$(level) $(BUILD)/$(level)/final.v \
+	    $(BUILD)/$(level)/design.json)
 
 # ---------------------------------------------------------------------------
 # CI: sources and benches, the partition's flow, early sign-off of each level,
@@ -631,7 +653,8 @@ test-handoff-%: FORCE
 	done; \
 	exit $$status
 
-.PHONY: ci ci-benches ci-function ci-early ci-flow test-xcheck test-scan signoff flat-timing clock-table shares test-flat FORCE
+.PHONY: ci ci-benches ci-function ci-early ci-flow test-xcheck test-scan signoff flat-timing clock-table shares test-flat \
+        power-table FORCE
 FORCE:
 
 # Own checks of each ECO's layout
