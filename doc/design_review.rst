@@ -190,3 +190,141 @@ written, and the specification was changed.
      - First entry after a loss is marked and the formatter closes the cut line
        with BS, VB-ID and padding.
      - ``hdmi_port:test=overflow``: framing checked after withheld credits.
+
+3 Spare-cell review
+===================
+
+The spare-cell plan (plan section 8) was reviewed before its first build by
+a reviewer who had no part in it and read only the requirements and the
+plan. The reviewer worked four given cases through it: the interrupt bit of
+the next fix in the core register block, a fix in a gated region while its
+gate is closed, the chains with spares stitched in, and the partition's
+utilization. The findings are listed below with their coverage. Rows whose
+coverage is the next fix stay open until that fix is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The interrupt bit needs 2 flops and 16 to 17 gates, six of them NOR2
+       and six or seven inverters, so the six groups of the core register
+       block hold about twice the scarcest cell, not three times. The plan
+       gave two different gate counts.
+     - medium
+     - Plan section 8.2 counts by cell type and states the nets that the
+       count assumes (write strobe, read select, irq and read data before
+       their flops).
+     - Spare count by unit in the placement log of run 25 (six groups, 12
+       flops, 12 NOR2 and 12 inverters in the core register block). The fix
+       itself is the next ECO, not yet made.
+   * - P2
+     - The ID's bit 0 is a constant that synthesis folds into the ring
+       node's read mux, so the ID change needs an existing read select for
+       the ID, or a decode rebuilt from spares.
+     - medium
+     - None in this release. Plan section 8.2 states the condition.
+     - Open until the next ECO is made.
+   * - P3
+     - The set event comes from the slot allocator behind the packer gate
+       into the ungated register block, and the plan gave no budget for that
+       path at 0.941 ns.
+     - medium
+     - Plan section 8.5: such a signal is registered beside its source
+       first when the path misses at SS.
+     - Open until the next ECO is signed off at SS.
+   * - P4
+     - A gated spare flop used for software-visible state is cleared by its
+       region's reset or misses a write while its gate is closed. A spare
+       flop has no reset pin.
+     - medium
+     - Plan section 8.5: visible state only in the ungated spares of the
+       core register block, a synchronous reset term on every used spare,
+       nothing gated driving its own gate's enable.
+     - Open until the next ECO, whose bench and four-state check cover it.
+   * - P5
+     - The top's four core chains cross clock trees, and a direct QN to SI
+       hop between trees can miss hold in shift.
+     - medium
+     - None needed. The restitch after the tree orders each chain by region
+       and puts a lockup latch where a chain crosses trees, spares included.
+     - Scan shift simulation through all 38 chains and shift-mode hold at
+       SS and FF in the sign-off runs of run 25.
+   * - P6
+     - A spare flop left off its chain would go untested, and CI might never
+       see the spares.
+     - medium
+     - None needed. The floorplan check fails a scan flop on no chain, and
+       the spares are inserted in the placement stage that CI runs for the
+       partition.
+     - Check ``scan-chains`` of the placed partition in CI (3,733 flops on
+       four chains, 28 of them spares), and the scan shift simulation of
+       both levels.
+   * - P7
+     - Nothing in the plan stopped a fix from adding a buffer, which changes
+       the base layers.
+     - high
+     - Plan section 8.5: a fix only connects and disconnects pins, and its
+       sign-off configuration holds the base layers.
+     - Open until the next ECO, whose frozen table keeps ``base_layers``
+       with goals of 0 cells added, moved, removed and resized.
+   * - P8
+     - An x1 spare driving far may not close 0.941 ns at SS, and the plan
+       gave no reach.
+     - medium
+     - None in the plan. A fix is judged by the sign-off slack at SS.
+     - Open until the next ECO is signed off.
+   * - P9
+     - No spares sit in the bus strip or the port strip, so a pipeline stage
+       for the far ports or a change at a gate's tap cannot be made in
+       metal.
+     - medium
+     - Plan section 8.5 states that such a fix is a base-layer change.
+     - The plan only, no test.
+   * - P10
+     - The nearest-flop rule sets a spare flop's clock in units with flops
+       of two clocks (crossing FIFO, register bridge) without saying which.
+     - low
+     - None needed. A spare flop joins the tree of a flop beside it, and
+       its tied D input crosses no domain.
+     - Sign-off crossings check of both levels in run 25.
+   * - P11
+     - The spare flops are registers that the RTL lacks, unobserved only
+       with scan held off.
+     - medium
+     - None needed. The equivalence checks hold ``scan_en`` at 0, as for
+       every scan flop.
+     - Placed-netlist equivalence check of the partition in CI, and the
+       sign-off equivalence and RTL checks of both levels in run 25.
+   * - P12
+     - A group's tie-low drives 15 pins and is marked dont_touch, so no
+       repair could mend a fanout limit.
+     - low
+     - None needed if the limits hold.
+     - Sign-off electrical check (fanout, slew, capacitance) of both levels
+       in run 25.
+   * - P13
+     - The groups sit at flop medians, where clock and hold buffers gather,
+       and no local density, hold buffer or overflow figure was planned.
+     - low
+     - None in the plan.
+     - Run 25 records utilization, hold buffers and global overflow before
+       and after the spares.
+   * - P14
+     - The top's placed cells already exceed 1.5 times the 32,000 ceiling if
+       the size check counts placed cells.
+     - low
+     - None needed. The size check counts the synthesized netlist, which
+       has no spares.
+     - Sign-off size check of both levels in run 25.
+   * - P15
+     - No spare has an asynchronous clear, and each group has one AO22, so
+       some fixes cannot be made.
+     - low
+     - Plan section 8.5 lists both limits.
+     - The plan only, no test.
