@@ -510,10 +510,10 @@ test-flat:
 # The top and each ECO are then signed off side by side, and the checks of
 # the levels and those of the ECOs run as two chains side by side, which
 # share no output. The levels' runs are recorded, unless SIGNOFF_RELEASE is
-# set. An ECO's run is compared
-# with its recorded figures, because two runs that record at once would
-# write runs/signoff.csv together. A failing run or check does not stop the
-# rest, and the target fails at the end if any failed.
+# set. An ECO's run is compared with its recorded figures, because two runs
+# that record at once would write runs/signoff.csv together. A failing run or
+# check does not stop the rest, and the target fails at the end if any
+# failed.
 LEVEL_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck scan-hdmi_port scan-secunda_mst test-scan \
                 flat-timing clock-table shares test-flat test-handoff-hdmi_port test-handoff-secunda_mst
 OWN_CHECKS   ?= $(LEVEL_CHECKS) $(ECO_OWN_CHECKS)
