@@ -90,6 +90,9 @@ $(1)_LEFS         ?=
 $(1)_LIBS_SS      ?=
 $(1)_LIBS_TT      ?=
 $(1)_LIBS_FF      ?=
+$(1)_LIBS_SHIFT_SS ?=
+$(1)_LIBS_SHIFT_TT ?=
+$(1)_LIBS_SHIFT_FF ?=
 $(1)_PICTURE      ?= flow/picture.tcl
 $(1)_CHECK_CASES  ?= $$(wildcard tests/cases/floorplan_*.tcl)
 $(1)_DEPS         ?=
@@ -334,40 +337,47 @@ $(BUILD)/%/final.png: $(BUILD)/%/stamps/picture.sha
   > $(call logs,$*)/picture.log 2>&1 || { tail -20 $(call logs,$*)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
-# Abstract of a routed level: LEF and one Liberty view per corner
+# Abstract of a routed level: LEF and one Liberty view per mode and corner
 # ---------------------------------------------------------------------------
-# Each corner is written in a session of its own, from constraints without
-# driving cells, which would otherwise be counted into every arc.
+# Each view is written in a session of its own, from constraints without
+# driving cells, which would otherwise be counted into every arc. The func
+# views are named LEVEL_CORNER.lib and the shift views LEVEL_shift_CORNER.lib.
+# A level with macros times each mode on the macros' views of that mode.
 abstract-%: $(BUILD)/%/abstract/done ;
 
 $(BUILD)/%/stamps/abstract.sha: $(BUILD)/%/final.gds FORCE
 	$(call write_stamp,$@,$< $(BUILD)/$*/final.spef flow/write_abstract.tcl flow/abstract_access.py $(call sdc_files,$*) \
-	  $($*_LIBS_SS) $($*_LIBS_TT) $($*_LIBS_FF),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+	  $($*_LIBS_SS) $($*_LIBS_TT) $($*_LIBS_FF) $($*_LIBS_SHIFT_SS) $($*_LIBS_SHIFT_TT) $($*_LIBS_SHIFT_FF), \
+	  $(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
 
 $(BUILD)/%/abstract/done: $(BUILD)/%/stamps/abstract.sha
 	@rm -rf $(dir $@) && mkdir -p $(dir $@)sdc
 	for file in $(call sdc_files,$*); do \
 	  sed '/^[[:space:]]*set_driving_cell/d' $$file > $(dir $@)sdc/$$(basename $$file); \
 	done
-	$(call write_view,$*,SS,$(LIBS_SS))
+	$(call write_view,$*,func,SS,$(LIBS_SS))
 	$(PYTHON) flow/abstract_access.py $(BUILD)/$*/abstract/$($*_TOP).lef $($*_ABSTRACT_ACCESS)
-	$(call write_view,$*,TT,$(LIBS_TT))
-	$(call write_view,$*,FF,$(LIBS_FF))
+	$(call write_view,$*,func,TT,$(LIBS_TT))
+	$(call write_view,$*,func,FF,$(LIBS_FF))
+	$(call write_view,$*,shift,SS,$(LIBS_SS))
+	$(call write_view,$*,shift,TT,$(LIBS_TT))
+	$(call write_view,$*,shift,FF,$(LIBS_FF))
 	touch $@
 
-# $(call write_view,LEVEL,CORNER,LIBS)
+# $(call write_view,LEVEL,MODE,CORNER,LIBS)
 write_view = ABSTRACT_ODB=$(call results,$(1))/6_final.odb ABSTRACT_SPEF=$(BUILD)/$(1)/final.spef \
-  ABSTRACT_SDC=$(BUILD)/$(1)/abstract/sdc/$(notdir $($(1)_SDC)) \
-  ABSTRACT_LIBS='$(3) $($(1)_LIBS_$(2))' ABSTRACT_CORNER=$(2) ABSTRACT_NAME=$($(1)_TOP) \
-  ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
-  $(PNR_RUN) flow/write_abstract.tcl > $(call logs,$(1))/abstract_$(2).log 2>&1 \
-  || { tail -20 $(call logs,$(1))/abstract_$(2).log; exit 1; }
+  ABSTRACT_SDC=$(BUILD)/$(1)/abstract/sdc/$(notdir $(if $(filter func,$(2)),$($(1)_SDC),$($(1)_SDC_SHIFT))) \
+  ABSTRACT_LIBS='$(4) $(if $(filter func,$(2)),$($(1)_LIBS_$(3)),$($(1)_LIBS_SHIFT_$(3)))' \
+  ABSTRACT_MODE=$(2) ABSTRACT_CORNER=$(3) ABSTRACT_NAME=$($(1)_TOP) ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
+  $(PNR_RUN) flow/write_abstract.tcl > $(call logs,$(1))/abstract_$(2)_$(3).log 2>&1 \
+  || { tail -20 $(call logs,$(1))/abstract_$(2)_$(3).log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Hand-off views of a routed level
 # ---------------------------------------------------------------------------
-# GDS, abstract LEF, Liberty at each corner, netlist, parasitics, and the
-# constraints of each mode with the port budgets as numbers.
+# GDS, abstract LEF, Liberty of each mode at each corner, netlist,
+# parasitics, and the constraints of each mode with the port budgets as
+# numbers.
 handoff-%: $(BUILD)/%/handoff/done ;
 
 $(BUILD)/%/handoff/done: $(BUILD)/%/abstract/done flow/write_handoff_sdc.tcl

@@ -1,6 +1,6 @@
 # ===========================================================================
 # write_abstract.tcl
-# Abstract LEF and one corner's timing model of a level
+# Abstract LEF and one mode's timing model at one corner
 # ===========================================================================
 
 foreach lib $::env(ABSTRACT_LIBS) {
@@ -11,10 +11,13 @@ read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(ABSTRACT_SPEF)
 
+# The func views keep their plain names, which the top's flow and the
+# sign-off configurations read.
 set name   $::env(ABSTRACT_NAME)
 set corner [string tolower $::env(ABSTRACT_CORNER)]
-write_timing_model -library_name ${name}_$corner -cell_name $name \
-  $::env(ABSTRACT_DIR)/${name}_$corner.lib
+set mode   $::env(ABSTRACT_MODE)
+set view   [expr {$mode eq "func" ? "${name}_$corner" : "${name}_${mode}_$corner"}]
+write_timing_model -library_name $view -cell_name $name $::env(ABSTRACT_DIR)/$view.lib
 
 # Die polygon as rectangles, one row of them between each pair of the
 # polygon's y values, in microns
@@ -44,10 +47,10 @@ proc die_rectangles {block} {
   return $rectangles
 }
 
-# The outline and pins do not depend on the corner. The writer covers the
-# bounding box with obstructions, so on an L-shaped level each obstruction
-# is cut back to the die, and the notch stays free for the chip.
-if {$corner eq "ss"} {
+# The outline and pins depend on neither corner nor mode. The writer covers
+# the bounding box with obstructions, so on an L-shaped level each
+# obstruction is cut back to the die, and the notch stays free for the chip.
+if {$corner eq "ss" && $mode eq "func"} {
   set lef $::env(ABSTRACT_DIR)/$name.lef
   write_abstract_lef -bloat_occupied_layers $lef
   set block [ord::get_db_block]

@@ -20,6 +20,11 @@ secunda_mst_LIBS_TT    := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)/hd
 secunda_mst_LIBS_FF    := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)/hdmi_port_ff.lib
 secunda_mst_EXTRA_INPUTS := $(PARTITION_ABSTRACT)/hdmi_port.lef $(PARTITION_ABSTRACT)/hdmi_port_ss.lib
 
+# Shift views of the top rest on the partition's shift views
+secunda_mst_LIBS_SHIFT_SS := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)/hdmi_port_shift_ss.lib
+secunda_mst_LIBS_SHIFT_TT := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)/hdmi_port_shift_tt.lib
+secunda_mst_LIBS_SHIFT_FF := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)/hdmi_port_shift_ff.lib
+
 # The partition's views come from a make of their own, because the pattern
 # rules that build them are already in use for the top's own chain.
 .PHONY: hdmi_port-views
