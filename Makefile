@@ -93,6 +93,8 @@ $(1)_LIBS_FF      ?=
 $(1)_LIBS_SHIFT_SS ?=
 $(1)_LIBS_SHIFT_TT ?=
 $(1)_LIBS_SHIFT_FF ?=
+$(1)_HANDOFF_LEFS ?=
+$(1)_HANDOFF_LIBS ?=
 $(1)_PICTURE      ?= flow/picture.tcl
 $(1)_CHECK_CASES  ?= $$(wildcard tests/cases/floorplan_*.tcl)
 $(1)_DEPS         ?=
@@ -584,29 +586,51 @@ ci-early: place-hdmi_port synth-secunda_mst
 # Read-back of the hand-off views
 # ---------------------------------------------------------------------------
 # The views of a level are read as a chip would read them: the Liberty of
-# each corner in static timing under one instance, the LEF, netlist, Liberty
-# and GDS port lists and pin shapes side by side, and the LEF in the router
-# beside a small chip floorplan whose nets and grid reach the block's pins.
-HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-HANDOFF_STA    ?= sta
-HANDOFF_CASES  ?= $(wildcard tests/cases/handoff_*.py)
+# each mode and corner in static timing under one instance, the LEF,
+# netlist, Liberty and GDS port lists and pin shapes side by side, the LEF in
+# the router beside a small chip floorplan whose nets and grid reach the
+# block's pins, the SPEF against the netlist, and each mode's constraints in
+# static timing against the committed ones.
+HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),$(PYTHON))
+HANDOFF_STA      ?= sta
+HANDOFF_OPENROAD ?= openroad
+HANDOFF_CASES    ?= $(wildcard tests/cases/handoff_*.py)
 
 # Work folder of a level's read-back, beside its views unless HANDOFF_WORK
 # names another root
 handoff_work = $(if $(HANDOFF_WORK),$(HANDOFF_WORK)/$(1),$(BUILD)/$(1)/handoff_check)
 
+# The kit's clock gates pass no rising edge in OpenSTA where ENA or SE is
+# held at 1, as in shift. The timing sessions of the read-back therefore
+# take a copy of the SEQ Liberty without that condition on GCLK, as sign-off
+# does, so that the gated registers keep their clock.
+HANDOFF_LIB_DIR    = $(BUILD)/handoff_liberty
+HANDOFF_LIBS_SS    = $(foreach lib,$(LIBS_SS),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIB_DIR)/$(notdir $(lib)),$(lib)))
+HANDOFF_LIB_COPIES = $(filter-out $(LIBS_SS),$(HANDOFF_LIBS_SS))
+
+$(HANDOFF_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	awk '/^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ && previous ~ /timing_type : combinational_fall;/ \
+	  { sub(/when.*/, ""); count++ } { print; previous = $$0 } END { exit count == 0 }' $< > $@
+
+# Netlist, SPEF and the timer's libraries of a set of views
+handoff_design = HANDOFF_LEVEL=$($(1)_TOP) HANDOFF_NETLIST=$(2)/$($(1)_TOP).v HANDOFF_SPEF=$(2)/$($(1)_TOP).spef \
+  HANDOFF_LIBS='$(HANDOFF_LIBS_SS) $($(1)_HANDOFF_LIBS)'
+
 # $(call handoff_check,LEVEL,VIEWS,FOLDER): every check of one set of views.
-# A step that fails leaves its checks out, and the verdict fails them.
+# A step that fails leaves its checks out, and the verdict fails them. The
+# SPEF session and the two constraint sessions run side by side.
 handoff_check = rm -rf $(3) && mkdir -p $(3); \
   $(HANDOFF_PYTHON) tests/handoff/views.py netlist --level $($(1)_TOP) --views $(2) --out $(3) \
     > $(3)/netlist.log 2>&1 || true; \
-  for corner in ss tt ff; do \
-    HANDOFF_LEVEL=$($(1)_TOP) HANDOFF_CORNER=$$corner HANDOFF_LIB=$(2)/$($(1)_TOP)_$$corner.lib HANDOFF_OUT=$(3) \
-      HANDOFF_WRAPPER=$(3)/one_instance.v HANDOFF_PORTS=$(3)/netlist_ports.txt \
+  for mode in func shift; do for corner in ss tt ff; do \
+    case $$mode in func) view=$$corner ;; *) view=$${mode}_$$corner ;; esac; \
+    HANDOFF_LEVEL=$($(1)_TOP) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIB=$(2)/$($(1)_TOP)_$$view.lib \
+      HANDOFF_OUT=$(3) HANDOFF_WRAPPER=$(3)/one_instance.v HANDOFF_PORTS=$(3)/netlist_ports.txt \
       HANDOFF_EXCEPTIONS=tests/handoff/untimed_ports.txt HANDOFF_CLOCKS='$($(1)_CLOCKS)' \
       $(HANDOFF_STA) -no_splash -no_init -threads 1 -exit tests/handoff/liberty_view.tcl \
-      > $(3)/liberty_$$corner.log 2>&1 || true; \
-  done; \
+      > $(3)/liberty_$$view.log 2>&1 || true; \
+  done; done; \
   $(HANDOFF_PYTHON) tests/handoff/views.py compare --level $($(1)_TOP) --views $(2) --out $(3) \
     --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt > $(3)/compare.log 2>&1 || true; \
   HANDOFF_LEF=$(2)/$($(1)_TOP).lef HANDOFF_CHIP=tests/handoff/$($(1)_TOP)_chip.v HANDOFF_CHIP_TOP=$($(1)_TOP)_chip \
@@ -614,13 +638,48 @@ handoff_check = rm -rf $(3) && mkdir -p $(3); \
     HANDOFF_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl HANDOFF_ROUTING_LAYERS=M2-M7 \
     HANDOFF_PIN_LAYERS_H=M4 HANDOFF_PIN_LAYERS_V=M5 HANDOFF_OUT=$(3) \
     $(PNR_RUN) tests/handoff/chip_route.tcl > $(3)/route.log 2>&1 || true; \
+  $(call handoff_references,$(1),$(2),$(3)); \
+  ( $(call handoff_design,$(1),$(2)) HANDOFF_OUT=$(3) \
+      $(HANDOFF_STA) -no_splash -no_init -exit tests/handoff/spef_nets.tcl > $(3)/spef_nets.log 2>&1; \
+    $(HANDOFF_PYTHON) tests/handoff/views.py spef --level $($(1)_TOP) --views $(2) --out $(3) \
+      > $(3)/spef.log 2>&1 ) & \
+  for pair in func:$(notdir $($(1)_SDC)) shift:$(notdir $($(1)_SDC_SHIFT)); do \
+    mode=$${pair%%:*}; reference=$$(cat $(3)/reference_$$mode.txt) || reference=none; \
+    ( $(call handoff_design,$(1),$(2)) HANDOFF_MODE=$$mode HANDOFF_SDC=$(2)/$${pair\#*:} \
+        HANDOFF_REFERENCE=$$reference HANDOFF_OUT=$(3) \
+        $(HANDOFF_STA) -no_splash -no_init -exit tests/handoff/sdc_view.tcl > $(3)/sdc_$$mode.log 2>&1; \
+      $(HANDOFF_PYTHON) tests/handoff/views.py sdc --level $($(1)_TOP) --mode $$mode --out $(3) \
+        --reference $$reference >> $(3)/sdc_$$mode.log 2>&1 ) & \
+  done; wait; \
   $(HANDOFF_PYTHON) tests/handoff/views.py verdict --level $($(1)_TOP) --out $(3)
+
+# $(call handoff_references,LEVEL,VIEWS,FOLDER): the committed SDC of each
+# mode as sign-off reads it, on the netlist and SPEF of the views. The
+# spoiled cases mostly share the netlist and SPEF of the views, and the top's
+# sessions take minutes, so each result is kept under the hash of all that
+# it reads and written again only when that changes. Both modes run side by
+# side. The file reference_MODE.txt in the check's folder names the result,
+# which is missing if its session failed.
+handoff_references = store=$(call handoff_work,$(1))/reference; mkdir -p $$store; \
+  for pair in func:$($(1)_SDC) shift:$($(1)_SDC_SHIFT); do \
+    mode=$${pair%%:*}; sdc=$${pair\#*:}; \
+    key=$$({ printf '%s\n' "$$sdc $(HANDOFF_LIBS_SS) $($(1)_HANDOFF_LIBS) $($(1)_HANDOFF_LEFS)"; \
+      sha256sum $(2)/$($(1)_TOP).v $(2)/$($(1)_TOP).spef $(call sdc_files,$(1)) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+        tests/handoff/sdc_reference.tcl $(HANDOFF_LIBS_SS) $($(1)_HANDOFF_LIBS) $(TECH_LEF) $(CELL_LEFS) \
+        $($(1)_HANDOFF_LEFS) | cut -c1-64; } | sha256sum | cut -c1-16) || key=unread; \
+    result=$$store/$${mode}_$$key.sdc; \
+    echo $$result > $(3)/reference_$$mode.txt; \
+    test -f $$result || ( $(call handoff_design,$(1),$(2)) HANDOFF_LEFS='$(TECH_LEF) $(CELL_LEFS) $($(1)_HANDOFF_LEFS)' \
+      HANDOFF_MODE_SDC=$$sdc HANDOFF_REFERENCE=$$result.part \
+      $(HANDOFF_OPENROAD) -exit -no_init -no_splash -threads 2 tests/handoff/sdc_reference.tcl \
+      > $$store/$${mode}_$$key.log 2>&1 && mv $$result.part $$result ) & \
+  done; wait
 
 # The views must pass every check, and each case (tests/cases/handoff_*.py)
 # spoils a copy of one view so that the check its "fails:" line names fails
 # with a line that matches the pattern given there. A failing case does not
 # stop the rest, and the target fails at the end.
-test-handoff-%: FORCE
+test-handoff-%: $(HANDOFF_LIB_COPIES) FORCE
 	@test -f $(BUILD)/$*/handoff/done || { echo "test-handoff-$*: no views in $(BUILD)/$*/handoff"; exit 1; }
 	@status=0; \
 	$(call handoff_check,$*,$(BUILD)/$*/handoff,$(call handoff_work,$*)/views) || status=1; \

@@ -29,6 +29,8 @@ secunda_mst_eco1_LIBS_FF      := $(secunda_mst_LIBS_FF)
 secunda_mst_eco1_LIBS_SHIFT_SS := $(secunda_mst_LIBS_SHIFT_SS)
 secunda_mst_eco1_LIBS_SHIFT_TT := $(secunda_mst_LIBS_SHIFT_TT)
 secunda_mst_eco1_LIBS_SHIFT_FF := $(secunda_mst_LIBS_SHIFT_FF)
+secunda_mst_eco1_HANDOFF_LEFS := $(secunda_mst_HANDOFF_LEFS)
+secunda_mst_eco1_HANDOFF_LIBS := $(secunda_mst_HANDOFF_LIBS)
 secunda_mst_eco1_EXTRA_INPUTS := $(secunda_mst_EXTRA_INPUTS) $(ECO1_SRC)/done
 secunda_mst_eco1_DEPS         := eco1-source hdmi_port-views
 secunda_mst_eco1_GDS_FILES    := $(secunda_mst_GDS_FILES)

@@ -25,6 +25,11 @@ secunda_mst_LIBS_SHIFT_SS := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)
 secunda_mst_LIBS_SHIFT_TT := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)/hdmi_port_shift_tt.lib
 secunda_mst_LIBS_SHIFT_FF := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION_ABSTRACT)/hdmi_port_shift_ff.lib
 
+# The read-back of the top's hand-off views links the SRAMs by the kit's
+# views and the partitions by their own hand-off views at SS.
+secunda_mst_HANDOFF_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/hdmi_port/handoff/hdmi_port.lef
+secunda_mst_HANDOFF_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/hdmi_port/handoff/hdmi_port_ss.lib
+
 # The partition's views come from a make of their own, because the pattern
 # rules that build them are already in use for the top's own chain.
 .PHONY: hdmi_port-views

@@ -1,14 +1,22 @@
 # ===========================================================================
 # liberty_view.tcl
-# Timing view of one corner read under one instance
+# Timing view of one mode and corner read under one instance
 # ===========================================================================
 
+# The func views keep the names of their checks and files from before the
+# shift views, so ss stands for func at SS and shift-ss for shift at SS.
 set level  $::env(HANDOFF_LEVEL)
+set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-set report [open [file join $::env(HANDOFF_OUT) liberty_$corner.txt] w]
+if {$mode ni {func shift}} {
+  error "mode '$mode' is neither func nor shift"
+}
+set view   [expr {$mode eq "func" ? $corner : "$mode-$corner"}]
+set tag    [string map {- _} $view]
+set report [open [file join $::env(HANDOFF_OUT) liberty_$tag.txt] w]
 
 proc verdict {check problems summary} {
-  set name "liberty-$::corner-$check"
+  set name "liberty-$::view-$check"
   if {[llength $problems] == 0} {
     puts $::report "check $name: PASS $summary"
   } else {
@@ -62,10 +70,11 @@ while {[gets $stream line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
   }
-  if {![regexp {^(\S+)\s+(\S+)\s+(none|setup)\s+(.+)$} $line -> exception_level pattern checks reason]} {
+  if {![regexp {^(\S+)\s+(func|shift)\s+(\S+)\s+(none|setup)\s+(.+)$} $line -> \
+          exception_level exception_mode pattern checks reason]} {
     error "untimed ports: '$line' is not read"
   }
-  if {$exception_level eq $level} {
+  if {$exception_level eq $level && $exception_mode eq $mode} {
     lappend exceptions [list $pattern $checks $reason]
   }
 }
@@ -79,7 +88,7 @@ if {[llength $cells] != 1} {
   error "[llength $cells] Liberty cells named $level"
 }
 set cell [lindex $cells 0]
-set stream [open [file join $::env(HANDOFF_OUT) liberty_${corner}_ports.txt] w]
+set stream [open [file join $::env(HANDOFF_OUT) liberty_${tag}_ports.txt] w]
 set ports [$cell liberty_port_iterator]
 set clock_pins {}
 while {[$ports has_next]} {
@@ -132,6 +141,7 @@ verdict link $problems "[expr {[llength $netlist_ports] / 2}] netlist ports link
 # ---------------------------------------------------------------------------
 # Inputs: setup and hold, unless a clock or listed as untimed
 # ---------------------------------------------------------------------------
+# The first entry of the list that matches a port decides for it.
 set problems {}
 set timed 0
 set excused {}
@@ -154,6 +164,7 @@ foreach {name direction pin} $linked {
     if {[string match $pattern $name]} {
       set allowed $checks
       dict set excused "$pattern $checks" $reason
+      break
     }
   }
   if {$setup && $hold} {

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ===========================================================================
 # views.py
-# Port lists and pin shapes of a level's hand-off views
+# Read-back of a level's hand-off views, step by step
 # ===========================================================================
 
 import argparse
@@ -10,11 +10,19 @@ import re
 import sys
 
 sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import constraints
+import parasitics
 
 CORNERS = ("ss", "tt", "ff")
+MODES = ("func", "shift")
 ROUTE_CHECKS = ("route-pin-grid", "route-supply", "route-signal", "route-obstruction")
 LIBERTY_CHECKS = ("link", "inputs", "outputs", "clocks")
 VIEW_CHECKS = ("ports", "pin-shapes", "outline", "obstructions")
+
+# Timing views by the name of their checks: ss for func at SS, as before the
+# shift views, and shift-ss for shift at SS
+TIMING_VIEWS = tuple(corner if mode == "func" else "%s-%s" % (mode, corner) for mode in MODES for corner in CORNERS)
 
 
 class ViewError(Exception):
@@ -466,8 +474,9 @@ def step_compare(args):
     load("lef", lambda: read_lef(views(".lef"), args.level))
     load("gds", lambda: read_gds(views(".gds"), args.level, read_layer_map(args.layer_map)))
     load("netlist", lambda: read_netlist_ports(views(".v"), args.level)[2])
-    load("liberty", lambda: {corner: read_liberty_ports(os.path.join(args.out, "liberty_%s_ports.txt" % corner))
-                             for corner in CORNERS})
+    load("liberty", lambda: {view: read_liberty_ports(os.path.join(args.out, "liberty_%s_ports.txt" %
+                                                                  view.replace("-", "_")))
+                             for view in TIMING_VIEWS})
 
     lines = []
 
@@ -496,22 +505,76 @@ def step_compare(args):
     print("\n".join(lines))
 
 
+def step_spef(args):
+    def action():
+        spef = parasitics.read_spef(os.path.join(args.views, args.level + ".spef"))
+        netlist = parasitics.read_netlist_nets(os.path.join(args.out, "spef_netlist.txt"))
+        messages = parasitics.read_reader_messages(os.path.join(args.out, "spef_reader.txt"))
+        return parasitics.compare(spef, netlist, messages)
+
+    write_check(args, "spef", "spef.txt", action)
+
+
+def step_sdc(args):
+    def action():
+        load = constraints.read_lines(os.path.join(args.out, "sdc_%s_load.txt" % args.mode), ("said", "error"))
+        if any(kind == "error" for kind, _ in load):
+            return ["the timer stopped reading the hand-off SDC: %s" % text for kind, text in load
+                    if kind == "error"], ""
+        if not os.path.isfile(args.reference):
+            return ["no reference (%s): the session of the committed SDC did not finish" % args.reference], ""
+        handoff = constraints.read_sdc(os.path.join(args.out, "sdc_%s_handoff.sdc" % args.mode))
+        reference = constraints.read_sdc(args.reference)
+        arrivals = constraints.read_arrivals(os.path.join(args.out, "sdc_%s_arrivals.txt" % args.mode))
+        return constraints.compare(handoff, reference, arrivals, [text for kind, text in load])
+
+    write_check(args, "sdc-" + args.mode, "sdc_%s.txt" % args.mode, action)
+
+
+def write_check(args, name, file_name, action):
+    """One check's line in its own file. A check that stops on any error
+    fails with the error."""
+    try:
+        problems, summary = action()
+    except Exception as error:
+        problems, summary = ["stopped on %s: %s" % (type(error).__name__, error)], ""
+    line = check_line(name, problems, summary)
+    with open(os.path.join(args.out, file_name), "w") as stream:
+        stream.write(line + "\n")
+    print(line)
+
+
 def step_verdict(args):
-    expected = list(VIEW_CHECKS)
-    expected += ["liberty-%s-%s" % (corner, check) for corner in CORNERS for check in LIBERTY_CHECKS]
-    expected += ROUTE_CHECKS
-    found = {}
-    files = ["compare.txt"] + ["liberty_%s.txt" % corner for corner in CORNERS] + ["route.txt"]
-    for name in files:
+    # Each check is taken only from its own file, and a file with a line
+    # that is neither a check nor a note fails every check that it holds.
+    sources = {name: "compare.txt" for name in VIEW_CHECKS}
+    for view in TIMING_VIEWS:
+        for check in LIBERTY_CHECKS:
+            sources["liberty-%s-%s" % (view, check)] = "liberty_%s.txt" % view.replace("-", "_")
+    sources.update({name: "route.txt" for name in ROUTE_CHECKS})
+    sources["spef"] = "spef.txt"
+    sources.update({"sdc-%s" % mode: "sdc_%s.txt" % mode for mode in MODES})
+
+    found, stray = {}, {}
+    for name in sorted(set(sources.values())):
         path = os.path.join(args.out, name)
-        if os.path.isfile(path):
-            for line in open(path):
-                match = re.match(r"check (\S+): (PASS|FAIL)", line)
-                if match:
-                    found[match.group(1)] = line.rstrip("\n")
+        if not os.path.isfile(path):
+            continue
+        for line in open(path):
+            match = re.match(r"check (\S+): (PASS|FAIL)( |$)", line)
+            if match and sources.get(match.group(1)) == name:
+                if match.group(1) in found:
+                    stray.setdefault(name, "check %s twice" % match.group(1))
+                found[match.group(1)] = line.rstrip("\n")
+            elif line.strip() and not line.startswith("note "):
+                stray.setdefault(name, line.strip()[:120])
     lines = []
-    for name in expected:
-        lines.append(found.get(name, "check %s: FAIL did not run to its end (see the logs in %s)" % (name, args.out)))
+    for name, source in sources.items():
+        if source in stray:
+            lines.append("check %s: FAIL %s has a line that is not read: %s" % (name, source, stray[source]))
+        else:
+            lines.append(found.get(name, "check %s: FAIL did not run to its end (see the logs in %s)" % (
+                name, args.out)))
     failed = sum(": FAIL" in line for line in lines)
     lines.append("handoff %s: %d passed, %d failed" % (args.level, len(lines) - failed, failed))
     with open(os.path.join(args.out, "checks.txt"), "w") as stream:
@@ -522,17 +585,23 @@ def step_verdict(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=("netlist", "compare", "verdict"))
+    parser.add_argument("step", choices=("netlist", "compare", "spef", "sdc", "verdict"))
     parser.add_argument("--level", required=True)
     parser.add_argument("--views", help="folder of the hand-off views")
     parser.add_argument("--out", required=True, help="folder of this check's files")
     parser.add_argument("--layer-map", help="the kit's KLayout technology file")
+    parser.add_argument("--mode", choices=MODES, help="mode of the sdc step")
+    parser.add_argument("--reference", help="the committed SDC of the mode as written by the reference session")
     args = parser.parse_args()
     try:
         if args.step == "netlist":
             step_netlist(args)
         elif args.step == "compare":
             step_compare(args)
+        elif args.step == "spef":
+            step_spef(args)
+        elif args.step == "sdc":
+            step_sdc(args)
         else:
             return step_verdict(args)
     except ViewError as error:
