@@ -170,3 +170,38 @@ def unclock(text, pin):
 def rename_pin(text, pin, name):
     start = liberty_group(text, 'pin("%s")' % pin)[0]
     return text[:start] + 'pin("%s")' % name + text[start + len('pin("%s")' % pin):]
+
+
+# ---------------------------------------------------------------------------
+# SPEF
+# ---------------------------------------------------------------------------
+def drop_port_net(text, port):
+    """The D_NET of the net on a port gone, with its blank line."""
+    for match in re.finditer(r"^\*D_NET .*?^\*END\n\n?", text, re.M | re.S):
+        if re.search(r"^\*P %s [IOB]" % re.escape(port), match.group(0), re.M):
+            return text[:match.start()] + text[match.end():]
+    raise SpoilError("no D_NET on port %s" % port)
+
+
+# ---------------------------------------------------------------------------
+# SDC
+# ---------------------------------------------------------------------------
+def set_period(text, clock, period):
+    pattern = r"^(create_clock -name %s -period )[\d.]+" % re.escape(clock)
+    if not re.search(pattern, text, re.M):
+        raise SpoilError("no clock %s" % clock)
+    return re.sub(pattern, r"\g<1>%.4f" % period, text, count=1, flags=re.M)
+
+
+def drop_line(text, line):
+    if "\n%s\n" % line not in text:
+        raise SpoilError("no line '%s'" % line)
+    return text.replace("\n%s\n" % line, "\n", 1)
+
+
+def rename_port(text, port, name):
+    """The first reference to a port names another, which no netlist has."""
+    old = "[get_ports {%s}]" % port
+    if old not in text:
+        raise SpoilError("no reference to port %s" % port)
+    return text.replace(old, "[get_ports {%s}]" % name, 1)
