@@ -540,6 +540,10 @@ File                                     Corner    Rests on
                                                    kit's SS cells
 ``LEVEL_tt.lib``                         TT        as above, the kit's TT cells
 ``LEVEL_ff.lib``                         FF        as above, the kit's FF cells
+``LEVEL_shift_ss.lib``                   SS        as ``LEVEL_ss.lib``, from the shift
+                                                   constraints without driving cells
+``LEVEL_shift_tt.lib``                   TT        as above, the kit's TT cells
+``LEVEL_shift_ff.lib``                   FF        as above, the kit's FF cells
 ``LEVEL.v``                              none      the routed netlist
 ``LEVEL.spef``                           one set   the flow's extraction with the kit's RC
                                                    rules, used at every corner
@@ -548,13 +552,28 @@ File                                     Corner    Rests on
                                                    kit's SS cells and the SPEF
 =======================================  ========  ===========================================
 
-Each Liberty view is written in a session of its own, in ``func`` with
-propagated clocks, so ``shift`` is timed from the netlist, the SPEF and the
-shift constraints. In the hand-off constraints every budget that counts
-from the mean clock arrival is written against one register clock pin of
-the domain, so the files read without the sign-off command's SDC
-procedures. The partition's obstructions cover M1 to M5 over its whole
-outline.
+The views that serve each mode are listed below. The LEF, GDS, netlist and
+SPEF serve both.
+
+=====  ===================================================  ===================
+Mode   Liberty at SS, TT and FF (library of the same name)  Constraints
+=====  ===================================================  ===================
+func   ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``   ``LEVEL_func.sdc``
+shift  ``LEVEL_shift_ss.lib``, ``LEVEL_shift_tt.lib``,      ``LEVEL_shift.sdc``
+       ``LEVEL_shift_ff.lib``
+=====  ===================================================  ===================
+
+Each Liberty view is written in a session of its own with propagated
+clocks, and the top's views of each mode rest on the partition's views of
+the same mode and corner. In ``shift`` the case analysis holds ``scan_en``
+and ``test_mode`` at 1, so every reset port reaches every register of its
+domain, and each chain's ``scan_in`` has setup and hold and its
+``scan_out`` an arc in the shift views. In the hand-off constraints every
+budget that counts from the mean clock arrival is written against one
+register clock pin of the domain, so the files read without the sign-off
+command's SDC procedures. That register is chosen with the SPEF read, as
+sign-off chooses it. The partition's obstructions cover M1 to M5 over its
+whole outline.
 
 The top's netlist and SPEF hold each partition as an instance of
 ``hdmi_port`` and each SRAM as an instance of ``fakeram_256x64``, so flat
@@ -608,8 +627,66 @@ FF, sign-off extraction   +0.5 to -6.7      -0.9    1.6
 The reset pins are bounded with clock latency ignored, and the view's arcs
 carry the partition's own insertion, so there the view differs from flat
 timing by up to 147 ps at SS, with at least 372 ps of flat slack left. The
-view is written in ``func`` only, so ``shift`` paths through the partition
-are best timed flat.
+shift views are written in the same way from the same layout and SPEF, but
+their accuracy against flat timing was not measured.
+
+8.3 Read-back
+-------------
+
+``make test-handoff-LEVEL`` reads the views of a level back as a chip
+would, and fails unless every check passes. A check that does not run,
+stops early or leaves a line of its report unread fails. The checks of the
+LEF, GDS, func Liberty and router are described in *Run 20: hand-off views
+read back*. Those of the shift views, the SPEF and the constraints are
+listed below, C standing for ss, tt or ff.
+
+=====================  ==============================================================
+Check                  Passes when
+=====================  ==============================================================
+liberty-shift-C-*      the shift view of corner C passes the four checks of the func
+                       views (link, inputs, outputs, clocks) under one instance in
+                       OpenSTA, with the untimed inputs of ``shift`` from the list
+                       below
+spef                   every D_NET is a net of the netlist whose ``*CONN`` lists
+                       exactly its pins and ports with their directions and which has
+                       capacitance and resistance, every net with a driver and a load
+                       has one, and OpenSTA reads the file without a message
+sdc-func, sdc-shift    OpenSTA reads the mode's hand-off SDC on the netlist and SPEF
+                       with the kit's SS cells and the macros' SS views without a
+                       message, and it holds the same clocks (name, period, waveform,
+                       source), port delays, exceptions, case analysis and other
+                       constraints as the committed SDC read the way sign-off reads it
+=====================  ==============================================================
+
+The inputs that have no setup or no hold check in a mode are listed below,
+with their reason. Every other input must have both in both modes, and
+every output an arc.
+
+===========  =====  ================================================  =======  =================================
+Level        Mode   Inputs                                            Checks   Reason
+===========  =====  ================================================  =======  =================================
+both         func   ``test_mode``, ``scan_en``                        none     held at 0 by case analysis
+both         shift  ``test_mode``, ``scan_en``                        none     held at 1 by case analysis
+secunda_mst  both   ``core_rst_n``, ``link_rst_n``, ``ring_rst_n``,   setup    reset under a maximum delay with
+                    ``rx_rst_nN``                                              no hold check
+hdmi_port    both   ``ring_rst_n``, ``rx_rst_n``                      setup    as above
+===========  =====  ================================================  =======  =================================
+
+For the constraints, the committed SDC of the mode is read in openroad on
+the hand-off netlist after the SPEF, behind the clock tree and with
+propagated clocks, as sign-off reads it. The SRAMs and partitions are known
+there from their LEFs, so the helper leaves them out of the mean clock
+arrival as it does at sign-off. The two timers may take different registers
+of equal arrival for a budget against the mean. Such a budget passes when
+OpenSTA puts the two registers' clock arrivals within 1 ps, and at both
+levels they lie at most 0.01 ps apart.
+
+The kit's clock gate passes no rising edge in OpenSTA where its ENA or SE
+input is held at 1, as every regional gate's SE is in ``shift``. A chip that
+times the block in ``shift`` with OpenSTA must therefore read the kit's SEQ
+Liberty without the condition on the GCLK fall arc of the ``ICG`` cells, as
+sign-off and the read-back do, or the registers behind the gates lose their
+clock.
 
 9 Open items
 ============
@@ -632,10 +709,7 @@ The items below are open or were not checked.
 - **Scan.** Only shift is constrained and simulated. Capture timing, test
   patterns and test coverage were not produced.
 - **Antenna.** The kit has no antenna rules, so no antenna check was made.
-- **Hand-off views.** ``make test-handoff-LEVEL`` reads the views back as
-  a chip would (*Run 20: hand-off views read back*): Liberty at every
-  corner under one instance, the port lists and pin shapes of LEF, netlist,
-  Liberty and GDS, and the LEF beside a small chip floorplan with a grid
-  and a few nets routed to the block's pins. The SPEF and the hand-off
-  constraints are not read back, and the views are written in ``func``
-  only.
+- **Hand-off views.** ``make test-handoff-LEVEL`` reads the views back
+  (section 8.3). Only a few of each level's pins are routed by its chip
+  floorplan, the timing checks look for arcs and checks rather than their
+  values, and the shift views were not compared with flat timing.
