@@ -657,22 +657,24 @@ handoff_check = rm -rf $(3) && mkdir -p $(3); \
 # mode as sign-off reads it, on the netlist and SPEF of the views. The
 # spoiled cases mostly share the netlist and SPEF of the views, and the top's
 # sessions take minutes, so each result is kept under the hash of all that
-# it reads and written again only when that changes. Both modes run side by
-# side. The file reference_MODE.txt in the check's folder names the result,
-# which is missing if its session failed.
+# it reads and written again only when that changes. A result whose inputs
+# can't all be read is not kept. Both modes run side by side. The file
+# reference_MODE.txt in the check's folder names the result, which is
+# missing if its session failed.
 handoff_references = store=$(call handoff_work,$(1))/reference; mkdir -p $$store; \
   for pair in func:$($(1)_SDC) shift:$($(1)_SDC_SHIFT); do \
     mode=$${pair%%:*}; sdc=$${pair\#*:}; \
     key=$$({ printf '%s\n' "$$sdc $(HANDOFF_LIBS_SS) $($(1)_HANDOFF_LIBS) $($(1)_HANDOFF_LEFS)"; \
       sha256sum $(2)/$($(1)_TOP).v $(2)/$($(1)_TOP).spef $(call sdc_files,$(1)) $(SIGNOFF_SDC_DIR)/sdc.tcl \
         tests/handoff/sdc_reference.tcl $(HANDOFF_LIBS_SS) $($(1)_HANDOFF_LIBS) $(TECH_LEF) $(CELL_LEFS) \
-        $($(1)_HANDOFF_LEFS) | cut -c1-64; } | sha256sum | cut -c1-16) || key=unread; \
+        $($(1)_HANDOFF_LEFS) | cut -c1-64; } | sha256sum | cut -c1-16) || key=""; \
     result=$$store/$${mode}_$$key.sdc; \
+    test -n "$$key" || result=$(3)/reference_$$mode.sdc; \
     echo $$result > $(3)/reference_$$mode.txt; \
     test -f $$result || ( $(call handoff_design,$(1),$(2)) HANDOFF_LEFS='$(TECH_LEF) $(CELL_LEFS) $($(1)_HANDOFF_LEFS)' \
       HANDOFF_MODE_SDC=$$sdc HANDOFF_REFERENCE=$$result.part \
       $(HANDOFF_OPENROAD) -exit -no_init -no_splash -threads 2 tests/handoff/sdc_reference.tcl \
-      > $$store/$${mode}_$$key.log 2>&1 && mv $$result.part $$result ) & \
+      > $${result%.sdc}.log 2>&1 && mv $$result.part $$result ) & \
   done; wait
 
 # The views must pass every check, and each case (tests/cases/handoff_*.py)
