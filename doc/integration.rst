@@ -648,9 +648,10 @@ liberty-shift-C-*      the shift view of corner C passes the four checks of the 
                        OpenSTA, with the untimed inputs of ``shift`` from the list
                        below
 spef                   every D_NET is a net of the netlist whose ``*CONN`` lists
-                       exactly its pins and ports with their directions and which has
-                       capacitance and resistance, every net with a driver and a load
-                       has one, and OpenSTA reads the file without a message
+                       exactly its pins and ports with their directions, which has
+                       capacitance and whose resistors join all of them, every net
+                       with a driver and a load has one, and OpenSTA reads the file
+                       without a message
 sdc-func, sdc-shift    OpenSTA reads the mode's hand-off SDC on the netlist and SPEF
                        with the kit's SS cells and the macros' SS views without a
                        message, and it holds the same clocks (name, period, waveform,
@@ -678,8 +679,8 @@ propagated clocks, as sign-off reads it. The SRAMs and partitions are known
 there from their LEFs, so the helper leaves them out of the mean clock
 arrival as it does at sign-off. The two timers may take different registers
 of equal arrival for a budget against the mean. Such a budget passes when
-OpenSTA puts the two registers' clock arrivals within 1 ps, and at both
-levels they lie at most 0.01 ps apart.
+OpenSTA puts the two registers' clock arrivals within 1 ps. They lie at
+most 0.01 ps apart at both levels and 0.06 ps apart in revision 2.
 
 The kit's clock gate passes no rising edge in OpenSTA where its ENA or SE
 input is held at 1, as every regional gate's SE is in ``shift``. A chip that

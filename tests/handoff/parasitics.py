@@ -22,6 +22,21 @@ class Net:
         self.connections = {}
         self.caps = 0
         self.resistors = 0
+        self.parents = {}
+
+    def root(self, node):
+        while self.parents.get(node, node) != node:
+            self.parents[node] = self.parents.get(self.parents[node], self.parents[node])
+            node = self.parents[node]
+        return node
+
+    def join(self, first, second):
+        self.parents[self.root(first)] = self.root(second)
+
+    def apart(self):
+        """Pins of *CONN that the resistors do not join to the first one."""
+        pins = sorted(self.connections)
+        return [pin for pin in pins[1:] if self.root(pin) != self.root(pins[0])]
 
 
 def unescape(name):
@@ -100,6 +115,7 @@ def read_spef(path):
                 net.caps += 1
             elif section == "*RES" and len(words) == 4:
                 net.resistors += 1
+                net.join(pin(words[1]) or words[1], pin(words[2]) or words[2])
             else:
                 raise ParasiticsError("%s: '%s' not read" % (where, line.strip()))
     if net is not None:
@@ -196,6 +212,9 @@ def compare(spef, netlist, messages):
             problems.append("%s: D_NET without capacitance" % name)
         if len(net.connections) > 1 and net.resistors == 0:
             problems.append("%s: D_NET of %d pins without resistance" % (name, len(net.connections)))
+        elif net.apart():
+            problems.append("%s: *RES joins no path from %s to %s" % (name, sorted(net.connections)[0],
+                                                                   net.apart()[0]))
         pins += len(net.connections)
 
     loaded = 0
@@ -211,8 +230,8 @@ def compare(spef, netlist, messages):
 
     others = len(spef_nets) - loaded
     summary = ("%d D_NETs, one for each of the %d netlist nets with a driver and a load and %d for the other %d of "
-               "its %d nets, each with capacitance, resistance and a *CONN that lists exactly the pins and ports of "
-               "its net with their directions (%d in all); %d names of the name map resolved, %d ports in *PORTS; "
-               "read by the timer without a message" % (len(spef_nets), loaded, others, len(nets) - loaded,
+               "its %d nets, each with capacitance, a *CONN that lists exactly the pins and ports of its net with "
+               "their directions (%d in all) and resistors that join them; %d names of the name map resolved, %d "
+               "ports in *PORTS; read by the timer without a message" % (len(spef_nets), loaded, others, len(nets) - loaded,
                                                         len(nets), pins, len(names), len(spef_ports)))
     return problems, summary

@@ -175,12 +175,26 @@ def rename_pin(text, pin, name):
 # ---------------------------------------------------------------------------
 # SPEF
 # ---------------------------------------------------------------------------
-def drop_port_net(text, port):
-    """The D_NET of the net on a port gone, with its blank line."""
+def port_net(text, port):
+    """Start and end of the D_NET of the net on a port, with its blank line."""
     for match in re.finditer(r"^\*D_NET .*?^\*END\n\n?", text, re.M | re.S):
         if re.search(r"^\*P %s [IOB]" % re.escape(port), match.group(0), re.M):
-            return text[:match.start()] + text[match.end():]
+            return match.start(), match.end()
     raise SpoilError("no D_NET on port %s" % port)
+
+
+def drop_port_net(text, port):
+    start, end = port_net(text, port)
+    return text[:start] + text[end:]
+
+
+def drop_port_resistor(text, port):
+    """The first resistor of the net on a port gone."""
+    start, end = port_net(text, port)
+    match = re.compile(r"^\*RES\n(.*\n)", re.M).search(text, start, end)
+    if not match:
+        raise SpoilError("the D_NET on port %s has no resistor" % port)
+    return text[:match.start(1)] + text[match.end(1):]
 
 
 # ---------------------------------------------------------------------------
