@@ -32,11 +32,13 @@ start  = "build/secunda_mst/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 adds gates to the routed top of release 1.3 and keeps its placement, pins and clock tree"
 
-# The script adds 289 gates and 16 buffers that tap reset and port nets at
-# their drivers, and nothing else.
+# The script adds 289 gates, 16 buffers that tap reset and port nets at
+# their drivers, and on release 1.3's base 3 repeaters for the taps whose
+# loads lie more than 150 um away, one of which missed the slew limit
+# without it. Nothing else is added.
 [[goal]]
 figure = "cells_added"
-max    = 305
+max    = 308
 
 # No cell of the base layout is moved, removed or resized.
 [[goal]]
@@ -51,13 +53,13 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Only the nets whose pins change are routed again: the 305 new nets and the
+# Only the nets whose pins change are routed again: the 308 new nets and the
 # 414 nets of the base layout that gain a load or pass a register's D pin to
-# a new gate. The spares of the new base change neither count, since the
-# script adds the same cells and touches no spare.
+# a new gate. The spares of the new base add nothing to either count, since
+# the script touches no spare.
 [[goal]]
 figure = "nets_rerouted"
-max    = 719
+max    = 722
 
 # ---------------------------------------------------------------------------
 # Macros

@@ -274,6 +274,46 @@ dict set changed_nets $next 1
 $data disconnect
 $data connect [add_gate eco1_id_bit1 OR2x2_ASAP7_75t_L [list A $next B $id_read] "$node.result_data\[1\]"]
 
+# ---------------------------------------------------------------------------
+# Repeaters on long taps
+# ---------------------------------------------------------------------------
+# A tap's wires go round the held nets, so a load far from its tap can see
+# a slew over the limit at SS (358 ps against 320 at 171 um on release 1.3's
+# base). Loads more than 150 um from their tap are driven through a second
+# buffer halfway between the tap and them.
+set reach [expr {150 * $micron}]
+foreach inst $new_cells {
+  if {![string match eco1_tap* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] x y
+  set far {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {[$iterm isInputSignal] && abs($load_x - $x) + abs($load_y - $y) > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set name [$inst getName]_repeat
+  set output [add_gate $name BUFx4_ASAP7_75t_L [list A $net] $net]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set count [llength $far]
+  [$block findInst $name] setLocation [expr {($x + $sum_x / $count) / 2}] [expr {($y + $sum_y / $count) / 2}]
+  puts "eco: repeater $name for [llength $far] loads of [$net getName]"
+}
+
 puts "eco: [llength $new_cells] cells added"
 puts "eco: [dict size $changed_nets] nets with new or changed pins"
 
