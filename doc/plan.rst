@@ -370,7 +370,10 @@ connections to a partition are made south of the bus band, from M6 straps
 to the partition's M5 pins, and the M5 straps cross the SRAMs' M4 supply
 stripes. No M6 strap and no supply via from M5 to M6 stands in the bus band,
 because they would close the M6 tracks of the buses. The bus strip keeps its
-straps, since its cells have no other feed than the M2 rails. No M5 strap
+straps, since its cells have no other feed than the M2 rails. Each rail there
+carries a via stack from M2 to M5 at every M5 strap, which takes
+horizontal tracks, so a soft placement blockage 0.54 um wide over each M5
+strap keeps the strip's cells out of those columns. No M5 strap
 runs in the port strip under a partition, so that the partition's M5 pins on
 its south edge are reached from below. The DP pins stand 0.1 um inside the
 notch's west edge, since the router treats the outside of the die as metal.
@@ -469,16 +472,16 @@ the logic, and a group takes 1.69 um2.
 About 1% of each level's placed cells is spare, close to the lower end of the
 usual 1 to 2%. The registers of both levels are mostly datapath that a
 metal fix would not touch, and a fix in a control register rarely needs
-more than two flops and a dozen gates. The count is listed below against
+more than two flops and about 20 gates. The count is listed below against
 the placed cells of release 1.2.
 
-===========  =====================  ======  =============  ======
-Level        Placed cells, rel. 1.2  Groups  Spare cells    Share
-===========  =====================  ======  =============  ======
-Partition    18,617                 14      196            1.05%
-Top          48,722                 36      504            1.03%
-Block, flat  197,650                -       2,072          1.05%
-===========  =====================  ======  =============  ======
+===========  =============================  ======  ===========  ======
+Level        Placed cells, release 1.2      Groups  Spare cells  Share
+===========  =============================  ======  ===========  ======
+Partition    18,617                         14      196          1.05%
+Top          48,722                         36      504          1.03%
+Block, flat  197,650                        148     2,072        1.05%
+===========  =============================  ======  ===========  ======
 
 The groups sit among the registers that a late fix most likely touches, and
 the rest are spread over the other units so that every region has at least
