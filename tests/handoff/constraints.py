@@ -21,7 +21,7 @@ VALUE_OPTIONS = ("-name", "-period", "-waveform", "-clock", "-reference_pin", "-
                  "-rise_from", "-fall_from", "-rise_to", "-fall_to", "-rise_through", "-fall_through", "-lib_cell",
                  "-pin", "-from_pin", "-library", "-input_transition_rise", "-input_transition_fall", "-group",
                  "-source", "-master_clock", "-divide_by", "-multiply_by", "-edges", "-edge_shift", "-duty_cycle",
-                 "-comment", "-clocks", "-stop_propagation", "-positive", "-negative")
+                 "-comment", "-clocks")
 ORDERED_OPTIONS = ("-through", "-rise_through", "-fall_through", "-waveform", "-edges", "-edge_shift")
 
 # Two registers that each tool takes for the one nearest the mean clock
@@ -71,7 +71,9 @@ def words_of(text, where, position=0, closing=None):
                 words.append(number(value) if number(value) is not None else value)
             position = end + 1
         else:
-            match = re.compile(r"[^\s\]]+").match(text, position)
+            match = re.compile(r"[^\s\[\]{}]+").match(text, position)
+            if not match:
+                raise ConstraintsError("%s: '%s' not read" % (where, text[position:position + 40]))
             value = match.group(0)
             words.append(number(value) if number(value) is not None else value)
             position = match.end()
@@ -226,7 +228,10 @@ def delays(commands):
         reference = show(command.options["-reference_pin"][0]) if "-reference_pin" in command.options else None
         flags = tuple(sorted(command.flags - {"-add_delay"}))
         for kind, port in command.arguments[1]:
-            found[(command.name, port, clock, flags)] = (command.arguments[0], reference)
+            key = (command.name, port, clock, flags)
+            if found.get(key, (command.arguments[0], reference)) != (command.arguments[0], reference):
+                raise ConstraintsError("%s: a second %s of %s on %s" % (command.where, command.name, port, clock))
+            found[key] = (command.arguments[0], reference)
     return found
 
 
