@@ -11,14 +11,15 @@ ECO 1: error counters that hold at all ones
 ========
 
 ECO 1 makes revision 2 of the top ``secunda_mst`` from the routed top of
-release 1.1. In revision 2 the words dropped of each ``RB_STATUS`` word,
+the base release. It was made on release 1.1 (release 1.2) and is replayed
+on release 1.3, whose base carries spare cells. In revision 2 the words dropped of each ``RB_STATUS`` word,
 ``UNDERFLOWS`` and ``PARITY_ERRORS`` hold at all ones until their reset
 instead of wrapping, and the top node's ``ID`` reads 0x5EC00002. Section 9.5
 of the Secunda-MST interface specification gives both revisions. The
 partition, the ports, every other register and the MTP output do not
 change.
 
-Release 1.1 stays as it is. Its RTL, tests and scripts are unchanged, and
+The base stays as it is. Its RTL, tests and scripts are unchanged, and
 ``make`` still builds its routed database bit for bit. The change is kept
 in ``eco/eco1/``, which holds the items listed below.
 
@@ -28,7 +29,7 @@ File               Content
 ``rtl.patch``      the RTL of revision 2: the three counters and the ID
 ``tests.patch``    the top testbench of revision 2, and a bench of the 32-bit
                    counters from near the top of their range
-``layout.tcl``     the ECO script on release 1.1's routed top
+``layout.tcl``     the ECO script on the base release's routed top
 ``eco.mk``         the patched copy, its synthesis, the layout and the checks
 ``checks.mk``      flat timing, clock table, shares and scan shift on the ECO's
                    layout
@@ -42,8 +43,9 @@ sign-off command's equivalence check. It does not enter the layout.
 2 Patch logic
 =============
 
-The base layout has no spare cells, so the ECO adds cells and may use every
-layer, while no placed cell moves, changes size or goes. Each counter keeps
+The ECO was made when the base had no spare cells, so it adds cells and may
+use every layer, while no placed cell moves, changes size or goes. On
+release 1.3 it still adds its own cells and uses no spare. Each counter keeps
 its incrementer or adder. The next state of each of its bits is ORed with a
 hold signal, which is high when every bit is one and the counter's reset
 is low. The counter then keeps all ones, and its reset still clears it.
@@ -75,7 +77,11 @@ READ. Bit 0 of the answer is then cleared and bit 1 set.
 A tap is a buffer placed at the driver of a reset or port net, from which
 the new gates take that net. Without them the first build slowed a
 rate-buffer queue path of the base layout by 124 ps, through a long branch
-on its reset copy.
+on its reset copy. A tap's loads more than 150 um away are driven through
+a repeater, a second BUFx4 halfway, because a tap's wires go round the held
+nets. On release 1.3's base three taps need one, and without them the hold
+gate of rate-buffer controller 7 saw a slew of 358 ps at SS against the
+limit of 320 ps.
 
 3 Placement and routing
 =======================
@@ -93,26 +99,29 @@ are put back unchanged. Where a held wire shuts in a pin of a new cell, or
 a marker is left beside one, that cell moves to another free site and the
 route starts again. The router's check then runs with every net in place
 and must find no marker. Fill and decap cells are placed again, and the
-final stage of the top extracts and streams out the layout, as for release
-1.1.
+final stage of the top extracts and streams out the layout, as for the
+base.
 
 4 Targets
 =========
 
 The ECO has its own sign-off configuration, which includes the top's locked
-limits and bumps. Its ``[frozen]`` table starts from release 1.1's routed
-DEF and keeps the ports, pin shapes, pin order, outline, placement and
+limits and bumps. Its ``[frozen]`` table starts from the base release's
+routed DEF and keeps the ports, pin shapes, pin order, outline, placement and
 clock tree. Logic is not kept, since the change is functional. The ECO's
-own targets are goals on the figures of that comparison, as listed below.
+own targets are goals on the figures of that comparison, as listed below
+for release 1.3. On release 1.2 they were 305 cells and 719 nets, without
+the repeaters.
 
 ==================  ======  ========================================================
 Figure              Goal    Reason
 ==================  ======  ========================================================
-``cells_added``     305     the 289 gates and 16 taps of section 2, and no repair
+``cells_added``     308     the 289 gates, 16 taps and 3 repeaters of section 2,
+                            and no repair
 ``cells_moved``     0       no placed cell moves
 ``cells_removed``   0       no placed cell goes
 ``cells_resized``   0       no placed cell changes size
-``nets_rerouted``   719     only the nets whose pins change: 305 new nets, and 414
+``nets_rerouted``   722     only the nets whose pins change: 308 new nets, and 414
                             nets of the base that gain a load or hand a register's
                             D pin to a new gate
 ==================  ======  ========================================================
@@ -137,7 +146,7 @@ The project's own checks run on the ECO's layout as on the top's: flat
 timing with the unchanged partition, the clock table, the shares, the scan
 shift simulation and the four-state check of the patched RTL. The ECO's
 clock and chain tables are written to ``build/secunda_mst_eco1/reports``,
-and those of the integration notes stay those of release 1.1.
+and those of the integration notes stay those of revision 1.
 
 6 Hand-off
 ==========

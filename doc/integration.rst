@@ -736,14 +736,14 @@ ungated groups of the core register block (design specification, section
 
 The items below are open or were not checked.
 
-- **Global overflow.** The top's global route ends 6 tracks over its
-  adjusted capacity, one on each of six edges of the bus strip. Detailed
-  routing leaves no marker.
+- **Global overflow.** The top's global route ends 5 tracks over its
+  adjusted capacity, one on each of five edges where the bus strip meets
+  the west leg. Detailed routing leaves no marker.
 - **Falling edge.** The block's trees are balanced on the rising edge of
   core_clk, and its falling edge reaches the leaves 20 to 50 ps later at
   SS. Only the scan lockup latches use it, and they are clocked from
   higher in the tree to make up for it.
-- **Top cells.** The top has 38,685 cells at synthesis, near its planned
+- **Top cells.** The top has 38,674 cells at synthesis, near its planned
   39,000 and above the specification's ceiling of 32,000. The sign-off size
   check allows 1.5 times the ceiling and passes.
 - **SRAM.** ``fakeram_256x64`` stands in for the SRAM. A real SRAM must
@@ -752,6 +752,9 @@ The items below are open or were not checked.
 - **Scan.** Only shift is constrained and simulated. Capture timing, test
   patterns and test coverage were not produced.
 - **Antenna.** The kit has no antenna rules, so no antenna check was made.
+- **Spare cells.** The spares serve fixes in the units that the design
+  specification lists in section 8.2, not in the bus strip or the port
+  strip, and no spare has an asynchronous clear.
 - **Hand-off views.** ``make test-handoff-LEVEL`` reads the views back
   (section 8.3). Only a few of each level's pins are routed by its chip
   floorplan, the timing checks look for arcs and checks rather than their
