@@ -16,6 +16,7 @@ clock port to the first cell of any other kind.
 import json
 import re
 import sys
+import textwrap
 from collections import defaultdict
 
 GROUPS = (
@@ -180,8 +181,11 @@ def main(argv):
     except (TableError, KeyError, OSError, ValueError) as error:
         print("power table: %s" % error)
         return 1
+    wrapped = []
+    for line in lines:
+        wrapped.extend(textwrap.wrap(line, 76) if len(line) > 76 and not line.startswith(("=", " ")) else [line])
     with open(out, "w") as stream:
-        stream.write("\n".join(lines))
+        stream.write("\n".join(wrapped))
     print("power table: %s written" % out)
     return 0
 
