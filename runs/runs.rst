@@ -47,6 +47,11 @@ Run    Level        Change                               Stage      WNS (ps)    
 24     hdmi_port    release 1.2, clean make signoff      sign-off   +305.2       0            +13.6       0         0    63.5%, 18,617 cells
 24     secunda_mst  release 1.2, revision 1              sign-off   +52.8        0            +9.1        7         0    37.5%, 48,706 cells
 24     eco1         release 1.2, revision 2              sign-off   +44.4        0            +8.1        n/r       0    37.5%, 49,011 cells
+25     hdmi_port    spare cells in                       sign-off   +297.0       0            +13.5       0         0    64.1%, 18,831 cells
+25     secunda_mst  spare cells in, first build          route      +26.6        n/r          -28.4       6         n/r  49,833 cells
+25     secunda_mst  strip columns over the M5 straps     route      +56.0        n/r          -26.6       5         n/r  48,103 cells
+25     secunda_mst  release 1.3, revision 1              sign-off   +47.7        0            +6.7        5         0    37.4%, 48,087 cells
+25     eco1         release 1.3, repeaters on far taps   sign-off   +47.6        0            +3.1        n/r       0    37.5%, 48,395 cells
 =====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
 
 The rows of run 23 are ECO 1 on release 1.1's routed top (level
@@ -54,7 +59,9 @@ The rows of run 23 are ECO 1 on release 1.1's routed top (level
 script's first build, and its overflow is left out, since the ECO routes
 only its changed nets over the base's global route. The rows of run 24 are
 the sign-off figures of release 1.2's clean run, whose layouts are bit for
-bit those of runs 22 and 23. Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
+bit those of runs 22 and 23. The route rows of run 25 are the flow's own
+figures before the repair after routing, and its sign-off rows those of
+release 1.3's release run. Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
 figures, run 15 compares the partition's timing view with flat timing
 on the layout of run 13, run 19 counts the registers without a clock in
 flat timing of the run 17 layout, and run 20 reads the hand-off views

@@ -9,142 +9,179 @@ once and placed eight times along the south leg of an L-shaped block. The top
 (`secunda_mst`) buffers each stream in its own 256 x 64 SRAM rate buffer,
 measures each stream's rate, and packs the streams into the 64-slot MTPs of
 the link with fractional fill, behind a core clock trunk with 13 regional
-clock gates.
+clock gates. Both levels carry spare cells for fixes in metal alone.
 
 ![Routed top level, revision 2](doc/img/secunda_mst_eco1_final.png)
 
-The picture is the routed top of revision 2, drawn by `make
+The picture is the routed top of revision 2 in release 1.3, drawn by `make
 picture-secunda_mst_eco1` and scaled to 900 pixels with ImageMagick.
 Revision 1's picture, drawn the same way by `make picture-secunda_mst`, is
 `doc/img/secunda_mst_final.png`.
 
-Release 1.2 holds two revisions of the top. Revision 1 is the top of
-release 1.1, which `make` still builds bit for bit. Revision 2 is made from
-its routed database by ECO 1, after hand-off: the error counters of the
-core register block (the words dropped of each `RB_STATUS`, `UNDERFLOWS`
-and `PARITY_ERRORS`) hold at all ones until their reset instead of
-wrapping, and the top node's `ID` reads 0x5EC00002. The ECO is a script
-on the routed top that adds 305 cells in free sites beside the counters,
-moves, resizes and removes no placed cell, and routes only the 719 nets
-whose pins change (*ECO 1: error counters that hold at all ones*,
-`doc/eco1.rst`).
+## Releases
 
-Both levels and the ECO are **signed off** by the sign-off command, and
-the block meets every target of its plan but one. One `make signoff` from
-a clean checkout of commit 49010b2 (run 24) gave SIGNOFF PASS at the
-partition, at the top of revision 1 and at the ECO, in both modes at SS and
-FF, and every project check passed on both revisions. The ECO's release
-bars (`signoff run signoff/secunda_mst_eco1.toml --release`) then passed
-on the same checkout; those of the partition and of revision 1 passed in
-run 22 on layouts that are bit for bit the same. That commit is release
-1.2. The one open target is the top's global overflow, 7 tracks
-over the adjusted capacity with no marker after detailed routing, which
-the ECO leaves as it was.
+Each release is rebuilt by `make signoff` from a clean checkout of its
+commit. The releases are listed below.
+
+| Release | Commit | Content | Run |
+|---|---|---|---|
+| 1.1 | f9c7667 | both levels, revision 1 of the top | run 22 |
+| 1.2 | 49010b2 | release 1.1 and ECO 1 (revision 2) | run 24 |
+| 1.3 | b09609e | spare cells in both levels, views of both modes read back, ECO 1 replayed on the new base | run 25 |
+
+Release 1.3 is the base for fixes made after the base masks. The
+partition carries 14 groups of spare cells (196 cells, 28 of them scan
+flops) and the top 36 groups (504 cells, 72 flops), 2,072 cells over the
+whole block. Each group holds two NAND2, two NOR2, two inverters, a buffer,
+an AOI21, an OAI21, an AO22, tie-high and tie-low cells and two scan flops,
+placed among the registers that a late fix most likely touches, with each
+flop on its region's leaf clock and on its chain (*Secunda-MST design
+specification*, section 8). Revision 1 of the top is release 1.1's RTL, and
+revision 2 is made from release 1.3's routed top by ECO 1, whose error
+counters hold at all ones (*ECO 1: error counters that hold at all ones*,
+`doc/eco1.rst`). The hand-off views of both levels are now written in
+`func` and `shift`, and the SPEF and the constraints of each mode are read
+back.
+
+Both levels and the ECO are **signed off** by the sign-off command at the
+release bars, and the block meets every target of its plan but one. One
+`make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit b09609e
+(run 25) gave SIGNOFF PASS with the release bars at the partition, at the
+top of revision 1 and at the ECO, in both modes at SS and FF, and every
+project check passed on both revisions. The one open target is the top's
+global overflow, now 5 tracks over the adjusted capacity with no marker
+after detailed routing.
 
 ## Targets against measured results
 
 The targets of the specification are listed below against what was
-measured on both revisions. Every figure comes from run 24, one `make
-signoff` in one go from a clean checkout of commit 49010b2 (release 1.2):
-the sign-off runs of the partition, the top and the ECO, the flat runs
-named in the run's record, and the scan shift checks. Timing is with
-extracted parasitics, 5% derates and the specification's uncertainty.
+measured on both releases. The figures of release 1.2 come from run 24, and
+those of release 1.3 from run 25, one `make signoff SIGNOFF_RELEASE=1` in
+one go from a clean checkout of commit b09609e: the sign-off runs of the
+partition, the top and the ECO, the flat runs named in the run's record,
+and the scan shift checks. Where the two revisions of a release differ, the
+figure of revision 2 follows in brackets. Timing is with extracted
+parasitics, 5% derates and the specification's uncertainty.
 
-| Target | Limit | Release 1.1 (revision 1) | ECO 1 (revision 2) |
+| Target | Limit | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** | the same partition |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| Setup at SS, both modes | no negative slack | +305.2 ps partition, +52.8 ps top | +44.4 ps |
-| Hold at SS and FF, both modes | no negative slack | +13.6 ps partition, +9.1 ps top | +8.1 ps |
-| Flat timing across the hierarchy, both modes, SS and FF | no negative slack, every register timed | setup +52.8 ps, hold +9.1 ps (func); shift +709.4 ps and +9.1 ps; 0 registers without a clock | setup +44.4 ps, hold +7.4 ps (func); shift +709.4 ps and +7.4 ps; 0 registers without a clock |
-| core_clk insertion, every sink with partition leaves | at most 595 ps | 575.2 ps (a lockup latch's opening edge) | 575.4 ps |
-| core_clk skew across the domain | at most 100 ps | 79.2 ps (FF) | 79.0 ps (FF) |
-| rx_clk0..7 and link_clk insertion and skew | 350 ps, 80 ps | 180.1 and 6.0 ps, 62.7 and 1.0 ps | 180.1 and 6.0 ps, 62.7 and 1.0 ps |
-| Enable setup slack at the 13 gates | no negative slack | 437.3 ps (packer) to 640.2 ps | 437.3 ps to 640.2 ps |
-| core_clk flops behind a regional gate | at least 80% | 93.05% (of 13,161) | 93.05% (of 13,161) |
-| SLVT share of cells | at most 32% | 1.24% of 197,650 | 1.24% of 197,955 |
-| Static IR drop | 0.5% partition, 2.5% top | 0.18% partition, 2.42% top | 2.42% |
-| DRC and LVS | clean | 0 judged markers and LVS clean at both levels | 0 judged markers, LVS clean |
+| Sign-off, partition, top and ECO | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS**, with the release bars |
+| Spare cells, partition and top | about 1 to 2% of placed cells | none | 196 (1.04%) and 504 (1.05%) |
+| Setup at SS, both modes | no negative slack | +305.2 ps partition, +52.8 ps top (+44.4 ps) | +297.0 ps partition, +47.7 ps top (+47.6 ps) |
+| Hold at SS and FF, both modes | no negative slack | +13.6 ps partition, +9.1 ps top (+8.1 ps) | +13.5 ps partition, +6.7 ps top (+3.1 ps) |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack, every register timed | setup +52.8 ps (+44.4), hold +9.1 ps (+7.4); 0 registers without a clock | setup +47.7 ps (+47.6), hold +5.9 ps (+3.1) in func; shift +790.9 ps and +5.9 ps; 0 registers without a clock |
+| core_clk insertion, every sink with partition leaves | at most 595 ps | 575.2 ps (575.4 ps) | 537.1 ps (537.1 ps) |
+| core_clk skew across the domain | at most 100 ps | 79.2 ps (79.0 ps), FF | 79.9 ps (80.1 ps), FF |
+| rx_clk0..7 and link_clk insertion and skew | 350 ps, 80 ps | 180.1 and 6.0 ps, 62.7 and 1.0 ps | 185.4 and 8.6 ps, 60.8 and 1.8 ps |
+| Enable setup slack at the 13 gates | no negative slack | 437.3 ps (packer) to 640.2 ps | 461.6 ps (packer) to 640.8 ps |
+| core_clk flops behind a regional gate | at least 80% | 93.05% of 13,161 | 93.00% of 13,272 |
+| SLVT share of cells | at most 32% | 1.24% of 197,650 (197,955) | 1.17% of 198,743 (1.16% of 199,051) |
+| Static IR drop | 0.5% partition, 2.5% top | 0.18% partition, 2.42% top (2.42%) | 0.22% partition, 2.46% top (2.46%) |
+| DRC and LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean |
 | Throughput, `bench_mtp_cycles` | at most 64 | 64 | 64 |
-| Coverage of lines and branches | at least 90% | 100% and 100% partition, 94.3% and 93.0% top | 94.3% and 92.9% |
-| Mutants killed, all and control | sign-off's bars | 96.7% and 90.0% partition, 90.0% and 90.0% top | 90.0% and 90.0% |
-| Scan shift through every chain | every chain passes | 4 chains (3,705 flops) partition, 38 chains (39,953 flops, 29 lockup latches) top | 38 chains (39,953 flops) |
-| Hand-off views read back | every check | 20 of 20 checks at each level, 12 spoiled cases caught | 20 of 20 checks, 12 spoiled cases caught |
-| Partition cells | about 16,000 at depth 24 | 15,999 at synthesis, 18,617 placed | the same partition |
-| Top cells | about 39,000; ceiling 32,000, sign-off's bar 1.5 times that | 38,685 at synthesis, 48,706 placed | 38,842 at synthesis, 49,011 placed |
-| Whole block, placed | about 192,000 | 197,650 cells, flat | 197,955 cells, flat |
+| Coverage of lines and branches | at least 90% | 100% and 100% partition, 94.3% and 93.0% top (94.3%, 92.9%) | 100% and 100% partition, 94.3% and 93.0% top (94.3%, 92.9%) |
+| Mutants killed, all and control | sign-off's bars | 96.7% and 90.0% partition, 90.0% and 90.0% top | 96.7% and 90.0% partition, 90.0% and 90.0% top (90.0% and 90.0%) |
+| Scan shift through every chain | every chain passes | 4 chains (3,705 flops), 38 chains (39,953 flops) | 4 chains (3,733 flops), 38 chains (40,249 flops) |
+| Hand-off views read back | every check | 20 of 20 checks, 12 spoiled cases caught | 35 of 35 checks at each level, 19 spoiled cases caught |
+| Partition cells | about 16,000 at depth 24 | 15,999 at synthesis, 18,617 placed | 15,999 at synthesis, 18,831 placed |
+| Top cells | about 39,000; ceiling 32,000, sign-off's bar 1.5 times that | 38,685 at synthesis, 48,706 placed (38,842, 49,011) | 38,674 at synthesis, 48,087 placed (38,827, 48,395) |
+| Whole block, placed | about 192,000 | 197,650 cells, flat (197,955) | 198,743 cells, flat (199,051) |
 
 The ECO's own targets are goals of its sign-off configuration on the
-comparison with release 1.1's routed DEF, each with its reason in the
-ECO's description.
+comparison with the base release's routed DEF, each with its reason in the
+configuration. On release 1.3's base three taps of the ECO drive loads more
+than 150 um away through a repeater, one of which missed the slew limit
+without it, so it adds three cells and three nets more than on release 1.2.
 
-| ECO target | Goal | Measured |
-|---|---|---|
-| Cells added | at most 305 (289 gates, 16 taps) | 305 |
-| Cells moved, removed, resized | 0 | 0, 0, 0 |
-| Nets routed again | at most 719, the nets whose pins change | 719 |
-| Ports, pin shapes, pin order, outline, placement, clock tree | unchanged | unchanged |
+| ECO target | Goal on release 1.3 | Release 1.2 | Release 1.3 |
+|---|---|---|---|
+| Cells added | at most 308 (289 gates, 16 taps, 3 repeaters) | 305 | 308 |
+| Cells moved, removed, resized | 0 | 0, 0, 0 | 0, 0, 0 |
+| Nets routed again | at most 722, the nets whose pins change | 719 | 722 |
+| Ports, pin shapes, pin order, outline, placement, clock tree | unchanged | unchanged | unchanged |
 
 ## What is closed and what is open
 
 Closed:
 
-- ECO 1 (release 1.2). `eco/eco1/` holds the patch of the RTL and of the
-  tests, which `make` applies to a copy of the tree, and the ECO script on
-  release 1.1's routed top. The interface specification gives the
-  registers of both revisions (section 9.5). The script builds each hold
-  signal from the registers and ports that the RTL names, taps resets and
-  ports by buffers at their drivers, holds every other net's wire as
-  special wiring while the changed nets are routed, and moves any new cell
-  that the held wires shut in. Its sign-off configuration
-  (`signoff/secunda_mst_eco1.toml`) includes the top's locked limits, a
-  frozen table from release 1.1's routed DEF and the ECO's goals, and its
-  equivalence checks compare the ECO's netlist with the patched RTL and its
-  synthesis. Run 23 records the five builds that it took, and run 24 the
-  release run.
-- The patched testbench reads the new ID and drives one rate buffer's words
-  dropped to 0xFFFF through real drops, checks that the count holds with
-  its interrupt bit still set, and that its port's region reset clears it.
-  A second bench (`make eco1-counters`) sets `UNDERFLOWS` and
-  `PARITY_ERRORS` near the top through the hierarchy, makes real
-  underflows and parity errors, eight in one cycle among them, and checks
-  that each holds at all ones and clears on its reset. It fails on
-  release 1.1's RTL (`make test-eco1-counters`). The release-1.1 bench
-  still passes on release 1.1.
-- The project's own checks pass on the ECO's layout: flat timing with the
-  unchanged partition, the clock table, the shares, the scan shift
-  simulation through every chain and the four-state check of the patched
-  RTL, as well as the read-back of its hand-off views.
-- Release 1.1, as recorded in run 22: the design and interface
-  specifications, the integration notes, the review table, the clock trunk
-  plan and its measured latencies, both levels from RTL to GDS with their
-  hand-off views, core_clk insertion at every sink with the lockup latches
-  at their opening edge (run 18), every register timed in flat timing
-  (run 19), the hand-off views read back (run 20), the surviving mutants'
-  tests (run 21), and the top's grid, hold repair and partition view
-  accuracy (runs 14 to 16).
+- Spare cells (release 1.3). The design specification plans the mix of a
+  group, the count of each level and the spread over the units in section
+  8, with the rules for a fix and what the spares cannot do. The groups are
+  inserted by `flow/spare_cells.tcl` after the last global placement of
+  each level, from the unit list in `flow/LEVEL/spares.tcl`, so the
+  legalizer, the tree builder, hold repair and the top's scan restitch see
+  them. Each spare flop takes the leaf clock of its nearest flop, ungated
+  beside the core register block, the gate controller and the ring node,
+  and is stitched into that flop's chain. Gates and ties are marked
+  dont_touch. No sign-off check reported a spare, so no `[[allow]]` entry
+  was needed. The plan was reviewed by a reviewer who read only the
+  requirements and the plan, and its 15 findings stand in the review table
+  with their coverage.
+- ECO 1 on the new base. Its script runs on release 1.3's routed top as
+  on release 1.1's, adds its gates in free sites and touches no spare. One
+  tap's load missed the slew limit on the new base, so taps whose loads lie
+  more than 150 um away now drive them through a repeater, and the goals
+  were set again to 308 cells and 722 nets. `eco/eco1/` holds the patch of
+  the RTL and tests and the script, the interface specification gives the
+  registers of both revisions (section 9.5), and its configuration
+  (`signoff/secunda_mst_eco1.toml`) holds release 1.3's routed DEF as its
+  frozen start. Runs 23 and 25 record its builds.
+- Hand-off views of both modes. Each level's Liberty views are written in
+  `func` and in `shift`, one session a corner at SS, TT and FF, and the top's
+  views of each mode rest on the partition's of the same mode. `make
+  test-handoff-LEVEL` now reads back the shift views, the SPEF (its nets
+  against the netlist's, and parasitics on every loaded net) and the
+  hand-off SDC of each mode (loaded on the hand-off netlist with the views,
+  and alike with the committed constraints read as sign-off reads them), 35
+  checks at each level, each new one with its spoiled case. The
+  integration notes list which view serves which mode (section 8).
+- Power baseline. `make power-table` writes the *Secunda-MST power
+  baseline* from the release run's power checks: each level by the
+  sign-off command's groups and each clock tree's share, at TT in `func`
+  with the activity of the bench run `workload` on the routed netlist.
+- The tenth attempt at the top's overflow. All edges over capacity lie on
+  M5 strap columns of the bus strip, where each rail's via stack from M2 to
+  M5 takes horizontal tracks. A soft blockage over each strap in the strip
+  keeps the strip's cells out of those columns, which cleared every column
+  but the one at the west leg's corner and cut the hold buffers of the
+  route stage from 1,867 to 727 (run 25).
+- Release 1.2 (run 24) and release 1.1 (run 22): ECO 1 and its benches,
+  the design and interface specifications, the integration notes, the
+  review table, the clock trunk plan and its measured latencies, both
+  levels from RTL to GDS, core_clk insertion at every sink with the lockup
+  latches at their opening edge (run 18), every register timed in flat
+  timing (run 19), the surviving mutants' tests (run 21), and the top's
+  grid, hold repair and partition view accuracy (runs 14 to 16).
 - The layout tool's own commands are called through procedures in
   `tools/layout_commands.tcl` and, for the ECO, `tools/eco_commands.tcl`.
-- CI passed on a clean checkout of commit 2e0bad0, whose sources are those
-  of 49010b2, in 13.7 minutes, with the ECO's design and bench checks, its
-  counters bench and four-state check beside the levels' own, while run 24
-  ran beside it.
+- CI passed on a clean checkout of commit b09609e in 17.5
+  minutes, while run 25 ran beside it.
 
 Open, with its row in `signoff/pending`:
 
-- **Global overflow of the top** (`top_global_overflow`): 7 tracks over
-  the adjusted capacity at the top's only global route, one each on seven
-  horizontal edges of the bus strip, five of them in the column at x
-  147.6 um, with free tracks beside them; detailed routing leaves no
-  marker. It was 2 in release 1.0 and moved with the latches' clock wires.
-  The ninth attempt, the VDD and VSS straps of M5 half a pitch apart, moved
-  it to other strip edges and left it at 6 on the first build of the latch
-  fix (run 18). The ECO routes only its own nets, so revision 2 carries the
-  same figure.
+- **Global overflow of the top** (`top_global_overflow`): 5 tracks over
+  the adjusted capacity at the top's only global route, on five edges at x
+  99.2 to 100.3 um where the bus strip meets the west leg, with free tracks
+  beside them; detailed routing leaves no marker. It was 2 in release 1.0,
+  7 in releases 1.1 and 1.2, and 6 with the spares in. The tenth attempt,
+  the strip columns above, moved it to that corner, through which every
+  wire from the strip into the leg passes. The ECO routes only its own
+  nets, so revision 2 carries the same figure.
 
-Known weaknesses, found by the testbenches' authors, by the project's own
-checks or by reasoning:
+Known weaknesses, found by the review, the testbenches' authors, the
+project's own checks or by reasoning:
 
+- The spare plan's review left rows open until the next fix is made: the
+  ID's constant bit needs an existing read select of the ID, a signal from
+  the packer region into the register block has no path budget, gated
+  spares must not hold software-visible state, and the reach of an x1
+  spare over a long wire is judged only by sign-off (review rows P2 to P4,
+  P7 and P8). No spare sits in the bus strip or the port strip.
+- The spares raised the top's hold repair. The first build with them took
+  1,867 hold buffers after routing; the strip columns brought that to 727,
+  but the ECO's worst hold is now +3.1 ps (FF), from
+  `u_core_regs.shadow_table[33]` to the slot allocator's table, against
+  +8.1 ps on release 1.2's base.
 - The ECO's testbench was written from the interface specification by an
   engineer other than the author of the RTL patch, who saw the new counter
   lines of the patched RTL while looking up register names for the
@@ -160,22 +197,23 @@ checks or by reasoning:
   away from their registers where the held wires shut in a pin. The new
   wires run at the kit's spacing beside the clock nets, whose wider
   spacing holds only between clock wires of their own.
-- The ECO's sign-off run in `make signoff` compares its figures with
-  `runs/signoff.csv` rather than recording them, so that the top's and the
-  ECO's runs, which go side by side, never write the file together.
+- The sign-off figures in `runs/signoff.csv` were written by runs of the
+  working tree on layouts that the release run then rebuilt bit for bit,
+  and the release run compared with them, since a release run cannot
+  record. The ECO's figures come from a run of the checks that carry them,
+  after its full run had failed on one slew.
 - The balance pads and the trunk pass the falling edge later than the
   rising edge, so a sink that uses the falling edge must be placed by hand
   on the tree, as the latches are. Pads built as inverter pairs were not
   tried.
-- The top's IR drop lies 0.08 points under its 2.5% share, at the SRAM
+- The top's IR drop lies 0.04 points under its 2.5% share, at the SRAM
   on the west leg's edge, and rests on the assumed 4 mW per SRAM.
 - The flat shift sessions hold the gates' SE pins at 0, which also times
   the gates' enable checks in shift, a small pessimism. The count of
   unclocked registers checks that a clock edge arrives, not that every
   check of the register is made.
-- The hand-off views are written in `func` only, so `test_mode` and
-  `scan_en` are untimed in them, and only 9 top pins and 6 partition pins
-  are routed by the read-back. The SPEF and hand-off SDC are not read back.
+- Only 9 top pins and 6 partition pins are routed by the views' read-back.
+  The shift views' accuracy against flat timing was not measured.
 - The 4K60 frame run uses a 3-line vertical blank instead of 90 to keep the
   testbench within its time budget; a 25-line blank on a second port checks
   that the rate is held.
@@ -189,7 +227,7 @@ checks or by reasoning:
   early (run 21). The two other partition mutants need a stream that the
   source model cannot make or a finer heartbeat check. The top's bench
   holds twelve runs, the most that the sign-off command takes.
-- The DRC deck ran on sampled windows only (285 of the top's 1,421).
+- The DRC deck ran on sampled windows only.
 
 ## RTL freeze
 
@@ -206,14 +244,14 @@ limits.
 
 | Path | Content |
 |---|---|
-| `doc/` | design specification (`plan.rst`), interface specification, integration notes, review table, clock trunk plan, clock figures, scan chain table, constraint notes, and the description of ECO 1 (`eco1.rst`) |
+| `doc/` | design specification (`plan.rst`), interface specification, integration notes, review table, clock trunk plan, clock figures, scan chain table, power baseline, constraint notes, and the description of ECO 1 (`eco1.rst`) |
 | `rtl/` | SystemVerilog RTL of release 1.1: `common/` wrappers and shared units, `port/` the partition, `top/` the top level |
 | `eco/` | ECO 1: the patches of the RTL and tests, the ECO script, and its make rules and checks |
 | `model/` | reference models of both levels and the SRAM simulation model |
 | `tb/` | self-checking testbenches of both levels and the ring master |
 | `tests/` | the project's own checks (four-state reset check, scan shift simulation, flat timing, clock table, shares, hand-off read-back) and the failing cases that each must catch |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, power grid, scan, trunk, region balance, routing and check scripts, and the flow settings of each level by stage |
+| `flow/` | floorplan, pins, power grid, scan, spare cells, trunk, region balance, routing and check scripts, and the flow settings of each level by stage |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations of the partition, the top and ECO 1, the specification's limits, the bump feed points and the pending list |
 | `designs/` | design files of both levels for the sign-off command |
@@ -232,29 +270,32 @@ both levels with its failing cases, runs the early sign-off of both levels,
 takes the partition to GDS for its scan shift check and that check's
 failing cases, and times the routed partition flat in both modes at SS and
 FF with the count of registers without a clock. CI passed on a clean
-checkout of commit 2e0bad0 in 13.7 minutes on 15 cores, while run 24 ran
-beside it.
+checkout of commit b09609e in 17.5 minutes on 15 cores, while run
+25 ran beside it.
 
-`make signoff` builds both levels to GDS and then ECO 1 from the top's
-routed database, with the hand-off views and pictures of all three. It
-signs off the partition, then the top and the ECO side by side (the
-levels' runs recorded, the ECO's compared with its recorded figures), and
-then runs the project's own checks on both revisions: the four-state reset
-check, the scan shift simulation through every chain (which also writes
-the chain table of the integration notes for revision 1), flat timing
-across the hierarchy in both modes at SS and FF with the count of
-registers without a clock, the clock table and the gated-flop and SLVT
-shares, each with its failing case, the read-back of the hand-off views
-with its spoiled cases, and the ECO's counters bench with its failing
-case. Run 24 is that target in one go from a clean checkout, on 15 cores
-with `NUM_CORES=8`, ending without error after 138 minutes. `make
-handoff-LEVEL` writes a level's GDS, abstract LEF, Liberty at SS, TT and
-FF (one session a corner, from constraints without driving cells),
-netlist, SPEF and the constraints of each mode into
-`build/LEVEL/handoff/`, with `secunda_mst_eco1` as the level of revision
-2; the integration notes list them. Each stage is redone when the
-content of its inputs changes, and restarts from the saved database of the
-stage before it.
+`make signoff` builds both levels to GDS, with their spare cells, and then
+ECO 1 from the top's routed database, with the hand-off views and pictures
+of all three. It signs off the partition, then the top and the ECO side by
+side (the levels' runs recorded, the ECO's compared with its recorded
+figures), and then runs the project's own checks on both revisions: the
+four-state reset check, the scan shift simulation through every chain
+(which also writes the chain table of the integration notes for revision
+1), flat timing across the hierarchy in both modes at SS and FF with the
+count of registers without a clock, the clock table and the gated-flop and
+SLVT shares, each with its failing case, the read-back of the hand-off
+views with its spoiled cases, and the ECO's counters bench with its failing
+case. With `SIGNOFF_RELEASE=1` every sign-off run applies the release bars
+and compares its figures with `runs/signoff.csv` instead of writing them,
+so that one run is the release run of its checkout. Run 25 is `make
+signoff NUM_CORES=8 SIGNOFF_RELEASE=1` in one go from a clean checkout, on
+15 cores, ending without error after 179 minutes. `make power-table`
+then writes the power baseline from its runs. `make handoff-LEVEL` writes a
+level's GDS, abstract LEF, Liberty of `func` and of `shift` at SS, TT and
+FF (one session a view, from constraints without driving cells), netlist,
+SPEF and the constraints of each mode into `build/LEVEL/handoff/`, with
+`secunda_mst_eco1` as the level of revision 2; the integration notes list
+them. Each stage is redone when the content of its inputs changes, and
+restarts from the saved database of the stage before it.
 
 The project needs the installed `signoff` command (sign-off, version 1.6d),
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD and
