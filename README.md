@@ -201,7 +201,9 @@ project's own checks or by reasoning:
   working tree on layouts that the release run then rebuilt bit for bit,
   and the release run compared with them, since a release run cannot
   record. The ECO's figures come from a run of the checks that carry them,
-  after its full run had failed on one slew.
+  after its full run had failed on one slew. A stricter reading of the
+  constraints in the SDC read-back (commit ebc3c19) came after the release
+  commit, and passed on the same views in the working tree.
 - The balance pads and the trunk pass the falling edge later than the
   rising edge, so a sink that uses the falling edge must be placed by hand
   on the tree, as the latches are. Pads built as inverter pairs were not
