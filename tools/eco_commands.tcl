@@ -5,10 +5,11 @@
 
 # Detailed route that tells where it is stuck: a dict of failed (0 or 1),
 # message, shut_in (instances with a pin that has no access point) and
-# markers (x y of each marker left, in microns)
-proc layout_route_report {drc_report} {
+# markers (x y of each marker left, in microns). Further arguments go to the
+# router, such as its layer range.
+proc layout_route_report {drc_report args} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 {*}$args} message]
   set output [utl::teeStringEnd]
   set shut_in {}
   foreach line [regexp -all -inline -line {No access point for [^/ ]+} $output] {
