@@ -576,7 +576,8 @@ Addr       Name             Acc   Reset   Bits
 0x41       ALLOC_TRIGGER    RW    0       write bit 0 = 1 to trigger; read [0] pending
 0x42       IRQ_STATUS       W1C   0       [7:0] port ``status_irq`` (level, not cleared),
                                           [8] rate-buffer overflow, [9] link underflow,
-                                          [10] parity error
+                                          [10] parity error, [11] new slot table in
+                                          effect (revision 3 only)
 0x43       IRQ_ENABLE       RW    0       enables for IRQ_STATUS
 0x44       MTP_COUNT        RO P  0       MTPs sent since the link was enabled
 0x45       ADV_CYCLES       RO P  0       cycles in which the slot counter advanced
@@ -590,6 +591,14 @@ Addr       Name             Acc   Reset   Bits
 0x68       GATE_STATUS      RO    0       [12:0] region running: [7:0] ports,
                                           [11:8] pairs, [12] packer
 =========  ===============  ====  ======  ====================================================
+
+In revision 3, IRQ_STATUS[11] is set in the cycle in which the active table is
+loaded from the shadow table by a pending trigger (section 6.5), and at no other
+time: a trigger that is still pending, a second trigger while one is pending
+and a link disable leave it as it is. Like bits [10:8], it is cleared by a
+write of 1 and by the core reset, and an event in the cycle of a clearing write
+leaves it set. IRQ_ENABLE[11] enables it into ``irq``. In revisions 1 and 2
+both bits read 0 and writes to them have no effect.
 
 ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, registered. ``port_status``
 bit N is ``status_locked`` of port N, synchronized into core_clk, AND port
@@ -657,18 +666,22 @@ VSYNC rising edge to VSYNC rising edge.
 9.5 Revisions of the top
 ------------------------
 
-Two revisions of the top exist. They differ only in the ID and in the error
-counters of the core register block, as the table below gives. The partition,
-the ports, every other register and the MTP output are the same in both.
+Three revisions of the top exist. They differ only in the ID, in the error
+counters of the core register block and in bit 11 of IRQ_STATUS and
+IRQ_ENABLE, as the table below gives. The partition, the ports, every other
+register and the MTP output are the same in all three.
 
-==========  ===========  ==========================================================
-Revision    ID           Error counters at the top of their range
-==========  ===========  ==========================================================
-1           0x5EC00001   wrap to 0 and go on counting
-2           0x5EC00002   hold at all ones until their reset
-==========  ===========  ==========================================================
+==========  ===========  ==================================  ========================
+Revision    ID           Error counters at the top of        IRQ_STATUS[11] and
+                         their range                         IRQ_ENABLE[11]
+==========  ===========  ==================================  ========================
+1           0x5EC00001   wrap to 0 and go on counting        read 0
+2           0x5EC00002   hold at all ones until their reset  read 0
+3           0x5EC00003   as revision 2                       new slot table in effect
+                                                             (section 9.2)
+==========  ===========  ==================================  ========================
 
-In revision 2 the words dropped of each RB_STATUS word hold at 0xFFFF, and
+In revisions 2 and 3 the words dropped of each RB_STATUS word hold at 0xFFFF, and
 UNDERFLOWS and PARITY_ERRORS at 0xFFFFFFFF. PARITY_ERRORS can count up to
 eight words in one cycle, and a sum that would pass 0xFFFFFFFF gives
 0xFFFFFFFF. A counter that holds still sets its IRQ_STATUS bit on each new
