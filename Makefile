@@ -519,16 +519,19 @@ test-flat:
 # Sign-off: every level to GDS, the sign-off command, the project's checks
 # ---------------------------------------------------------------------------
 # The partition is signed off first, since the top's run reads its result.
-# The top and each ECO are then signed off side by side, and the checks of
-# the levels and those of the ECOs run as two chains side by side, which
-# share no output. The levels' runs are recorded, unless SIGNOFF_RELEASE is
-# set. An ECO's run is compared with its recorded figures, because two runs
-# that record at once would write runs/signoff.csv together. A failing run or
+# The top and each ECO then go side by side, each signed off and then
+# checked by its own chain of the project's checks, and the chains share no
+# output. The levels' runs are recorded, unless SIGNOFF_RELEASE is set. An
+# ECO's run is compared with its recorded figures, because two runs that
+# record at once would write runs/signoff.csv together. A failing run or
 # check does not stop the rest, and the target fails at the end if any
 # failed.
 LEVEL_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck scan-hdmi_port scan-secunda_mst test-scan \
                 flat-timing clock-table shares test-flat test-handoff-hdmi_port test-handoff-secunda_mst
 OWN_CHECKS   ?= $(LEVEL_CHECKS) $(ECO_OWN_CHECKS)
+
+# Checks of one ECO level, whose names carry its short name (eco1, eco2)
+eco_checks = $(foreach check,$(ECO_OWN_CHECKS),$(if $(findstring $(subst secunda_mst_,,$(1)),$(check)),$(check)))
 
 # With SIGNOFF_RELEASE=1 every run applies the release bars and compares
 # its figures with the record instead of writing it, so that one make
@@ -545,22 +548,20 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out $
 check_chain = failed=0; for check in $(1); do $(MAKE) --no-print-directory $$check || failed=1; done; \
   exit $$failed
 
-signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda_mst \
+# $(call signoff_branch,LEVEL,OPTIONS,CHECKS): the level's run, then its checks
+signoff_branch = (branch=0; $(call signoff_level,$(1),$(2)) || branch=1; tail -1 $(BUILD)/signoff_$(1).log; \
+  ($(call check_chain,$(3))) || branch=1; exit $$branch)
+
+signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda_mst $(HANDOFF_LIB_COPIES) \
          $(foreach level,$(ECO_LEVELS),synth-$(level) handoff-$(level) picture-$(level))
 	@status=0; \
 	$(call signoff_level,hdmi_port,$(SIGNOFF_RECORD)) || status=1; \
 	tail -1 $(BUILD)/signoff_hdmi_port.log; \
 	pids=""; \
-	($(call signoff_level,secunda_mst,$(SIGNOFF_RECORD))) & pids="$$pids $$!"; \
-	for level in $(ECO_LEVELS); do \
-	  ($(call signoff_level,$$level,$(SIGNOFF_COMPARE))) & pids="$$pids $$!"; \
-	done; \
+	$(call signoff_branch,secunda_mst,$(SIGNOFF_RECORD),$(LEVEL_CHECKS)) & pids="$$pids $$!"; \
+	$(foreach level,$(ECO_LEVELS),$(call signoff_branch,$(level),$(SIGNOFF_COMPARE),$(call eco_checks,$(level))) \
+	  & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in secunda_mst $(ECO_LEVELS); do tail -1 $(BUILD)/signoff_$$level.log; done; \
-	($(call check_chain,$(LEVEL_CHECKS))) & levels=$$!; \
-	($(call check_chain,$(ECO_OWN_CHECKS))) & ecos=$$!; \
-	wait $$levels || status=1; \
-	wait $$ecos || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
