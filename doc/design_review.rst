@@ -200,7 +200,7 @@ plan. The reviewer worked four given cases through it: the interrupt bit of
 the next fix in the core register block, a fix in a gated region while its
 gate is closed, the chains with spares stitched in, and the partition's
 utilization. The findings are listed below with their coverage. Rows whose
-coverage is the next fix stay open until that fix is made.
+coverage was the next fix were closed by ECO 2 (run 26).
 
 .. list-table::
    :header-rows: 1
@@ -221,15 +221,17 @@ coverage is the next fix stay open until that fix is made.
        count assumes (write strobe, read select, irq and read data before
        their flops).
      - Spare count by unit in the placement log of run 25 (six groups, 12
-       flops, 12 NOR2 and 12 inverters in the core register block). The fix
-       itself is the next ECO, not yet made.
+       flops, 12 NOR2 and 12 inverters in the core register block). ECO 2
+       (run 26) used 2 flops and 17 gates there, 9 of them NOR2, and one
+       gate of the ring node.
    * - P2
      - The ID's bit 0 is a constant that synthesis folds into the ring
        node's read mux, so the ID change needs an existing read select for
        the ID, or a decode rebuilt from spares.
      - medium
      - None in this release. Plan section 8.2 states the condition.
-     - Open until the next ECO is made.
+     - ECO 2 (run 26) sets bit 0 from the ID read that ECO 1 decodes, with
+       one AO22 spare, and its bench reads the ID back.
    * - P3
      - The set event comes from the slot allocator behind the packer gate
        into the ungated register block, and the plan gave no budget for that
@@ -237,7 +239,9 @@ coverage is the next fix stay open until that fix is made.
      - medium
      - Plan section 8.5: such a signal is registered beside its source
        first when the path misses at SS.
-     - Open until the next ECO is signed off at SS.
+     - ECO 2 takes the strobe from the D net of ``trigger_done``. Its path
+       to the status flop kept 473 ps of setup slack in the ECO script's
+       timing report, and sign-off passed at SS and FF (run 26).
    * - P4
      - A gated spare flop used for software-visible state is cleared by its
        region's reset or misses a write while its gate is closed. A spare
@@ -246,7 +250,9 @@ coverage is the next fix stay open until that fix is made.
      - Plan section 8.5: visible state only in the ungated spares of the
        core register block, a synchronous reset term on every used spare,
        nothing gated driving its own gate's enable.
-     - Open until the next ECO, whose bench and four-state check cover it.
+     - ECO 2 uses two ungated spares of the core register block, each with
+       a reset term. Its bench covers writes with the link disabled, and its
+       four-state check passed (run 26).
    * - P5
      - The top's four core chains cross clock trees, and a direct QN to SI
        hop between trees can miss hold in shift.
@@ -271,14 +277,17 @@ coverage is the next fix stay open until that fix is made.
      - high
      - Plan section 8.5: a fix only connects and disconnects pins, and its
        sign-off configuration holds the base layers.
-     - Open until the next ECO, whose frozen table keeps ``base_layers``
-       with goals of 0 cells added, moved, removed and resized.
+     - ECO 2's frozen table keeps ``base_layers`` and every layer from V3
+       up, with goals of 0 cells added, moved, removed and resized, all met
+       in run 26.
    * - P8
      - An x1 spare driving far may not close 0.941 ns at SS, and the plan
        gave no reach.
      - medium
      - None in the plan. A fix is judged by the sign-off slack at SS.
-     - Open until the next ECO is signed off.
+     - ECO 2's longest spare wire, the inverted write data bit 11 over about
+       56 um on M2 and M3 from an x1 inverter, passed sign-off's slew and
+       slack checks (run 26).
    * - P9
      - No spares sit in the bus strip or the port strip, so a pipeline stage
        for the far ports or a change at a gate's tap cannot be made in

@@ -619,6 +619,13 @@ the same file names. Its ports, pins and outline are those of revision 1,
 and a chip that takes revision 2 replaces every view of the top. The
 partition's views do not change.
 
+Revision 3, made by the change in *ECO 2: an interrupt when a new slot
+table takes effect*, has its views in ``build/secunda_mst_eco2/handoff/``,
+written by ``make handoff-secunda_mst_eco2``. It changes only the masks of
+M1, V1, M2, V2 and M3 of revision 2, so its LEF, pins and outline are those
+of revisions 1 and 2. Its Liberty, netlist, SPEF and GDS replace those of
+revision 2.
+
 8.2 Accuracy of the partition's view
 ------------------------------------
 
