@@ -41,3 +41,17 @@ secunda_mst_eco1,setup_slack_ns,0.047559
 secunda_mst_eco1,synth_cells,38842
 secunda_mst_eco1,timed_endpoints,44250
 secunda_mst_eco1,wire_length_um,586525
+secunda_mst_eco2,bench_mtp_cycles,64
+secunda_mst_eco2,cell_area_um2,7371.17
+secunda_mst_eco2,core_area_um2,134802
+secunda_mst_eco2,die_area_um2,136452
+secunda_mst_eco2,excepted_endpoints,2324
+secunda_mst_eco2,exceptions,12
+secunda_mst_eco2,hold_slack_ns,0.00311
+secunda_mst_eco2,max_delays_ns,20.232
+secunda_mst_eco2,period_ns,0.941
+secunda_mst_eco2,power_mw,100.896
+secunda_mst_eco2,setup_slack_ns,0.047563
+secunda_mst_eco2,synth_cells,38822
+secunda_mst_eco2,timed_endpoints,44254
+secunda_mst_eco2,wire_length_um,586863

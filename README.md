@@ -9,14 +9,17 @@ once and placed eight times along the south leg of an L-shaped block. The top
 (`secunda_mst`) buffers each stream in its own 256 x 64 SRAM rate buffer,
 measures each stream's rate, and packs the streams into the 64-slot MTPs of
 the link with fractional fill, behind a core clock trunk with 13 regional
-clock gates. Both levels carry spare cells for fixes in metal alone.
+clock gates. Both levels carry spare cells for fixes in metal alone, and
+three revisions of the top exist: revision 1 (the base), revision 2 (ECO 1,
+error counters that hold) and revision 3 (ECO 2, an interrupt when a new
+slot table takes effect, made in metal from spare cells).
 
-![Routed top level, revision 2](doc/img/secunda_mst_eco1_final.png)
+![Routed top level, revision 3](doc/img/secunda_mst_eco2_final.png)
 
-The picture is the routed top of revision 2 in release 1.3, drawn by `make
-picture-secunda_mst_eco1` and scaled to 900 pixels with ImageMagick.
-Revision 1's picture, drawn the same way by `make picture-secunda_mst`, is
-`doc/img/secunda_mst_final.png`.
+The picture is the routed top of revision 3 on release 1.3's base, drawn
+by `make picture-secunda_mst_eco2` and scaled to 900 pixels with
+ImageMagick. The pictures of revisions 1 and 2, drawn the same way, are
+`doc/img/secunda_mst_final.png` and `doc/img/secunda_mst_eco1_final.png`.
 
 ## Releases
 
@@ -28,6 +31,7 @@ commit. The releases are listed below.
 | 1.1 | f9c7667 | both levels, revision 1 of the top | run 22 |
 | 1.2 | 49010b2 | release 1.1 and ECO 1 (revision 2) | run 24 |
 | 1.3 | b09609e | spare cells in both levels, views of both modes read back, ECO 1 replayed on the new base | run 25 |
+| 1.4 | not yet made | release 1.3 and ECO 2 (revision 3), in metal on revision 2 | not yet made |
 
 Release 1.3 is the base for fixes made after the base masks. The
 partition carries 14 groups of spare cells (196 cells, 28 of them scan
@@ -51,6 +55,35 @@ top of revision 1 and at the ECO, in both modes at SS and FF, and every
 project check passed on both revisions. The one open target is the top's
 global overflow, now 5 tracks over the adjusted capacity with no marker
 after detailed routing.
+
+## Three revisions of the top
+
+Revision 3 is made by ECO 2 (*ECO 2: an interrupt when a new slot table
+takes effect*, `doc/eco2.rst`) from revision 2's routed top of release
+1.3, as a fix after the base masks. `IRQ_STATUS[11]` is set in the cycle in
+which the active slot table is loaded from the shadow table by a pending
+trigger, `IRQ_ENABLE[11]` enables it into `irq`, and the ID reads
+0x5EC00003 (interface specification, sections 9.2 and 9.5). Its script
+only reconnects pins: 20 spares of the base (18 gates and 2 scan flops, 19
+of them in the core register block and one in the ring node) take the new
+logic, and only the 42 nets whose pins change are routed again, on M2 and
+M3 with the cells' pins on M1. The three revisions are compared below.
+The figures of revisions 1 and 2 come from run 25 and those of revision 3
+from run 26, each from the sign-off command, worst over both modes at SS
+and FF.
+
+| | Revision 1 | Revision 2 | Revision 3 |
+|---|---|---|---|
+| Made by | the base flow, release 1.3 | ECO 1 on revision 1 | ECO 2 on revision 2 |
+| ID | 0x5EC00001 | 0x5EC00002 | 0x5EC00003 |
+| Change | | error counters hold at all ones | `IRQ_STATUS[11]` and `IRQ_ENABLE[11]`, new slot table in effect |
+| Cells added, moved, removed, resized | | 308, 0, 0, 0 | 0, 0, 0, 0 |
+| Spares used | none | none | 20: 9 NOR2, 4 INV, 1 NAND2, 2 OAI21, 2 AO22, 2 SDFH |
+| Nets routed again | | 722 | 42 |
+| Layers changed | | every layer may change | M1, V1, M2, V2, M3 (5 masks) |
+| Placed cells | 48,087 | 48,395 | 48,395 |
+| Setup, hold | +47.7 ps, +6.7 ps | +47.6 ps, +3.1 ps | +47.6 ps, +3.1 ps |
+| Scan | 38 chains, 40,249 flops | the same | the same; both used spare flops stay on their chains |
 
 ## Targets against measured results
 
@@ -104,6 +137,21 @@ without it, so it adds three cells and three nets more than on release 1.2.
 
 Closed:
 
+- ECO 2, metal only (run 26). `eco/eco2/` holds the patch of the RTL and
+  tests on top of ECO 1's, and the script on revision 2's routed database.
+  The script finds every net that it reads from the registers of revision
+  2, checks each driving gate's kind, and takes the nearest free spare of
+  each kind. No cell is added, moved, removed or resized, fill and taps
+  included, and every other net is held while the 42 changed nets are
+  routed. Its configuration (`signoff/secunda_mst_eco2.toml`) starts from
+  revision 2's routed DEF, keeps the base layers, ports, pin shapes, pin
+  order, outline and clock tree, and holds every layer from V3 up. The
+  equivalence checks matched both used spare flops to their registers. The
+  patched bench checks the new bit at the end of `config_closed`, and
+  `make test-eco2-table-irq` sees its test fail on revision 2's RTL. Both
+  used spare flops are ungated, have a reset term and stay on their scan
+  chains, and the scan shift simulation passed through all 38 chains of
+  revision 3. The spare review's rows P1 to P4, P7 and P8 are closed.
 - Spare cells (release 1.3). The design specification plans the mix of a
   group, the count of each level and the spread over the units in section
   8, with the rules for a fix and what the spares cannot do. The groups are
@@ -165,42 +213,53 @@ Open, with its row in `signoff/pending`:
   beside them; detailed routing leaves no marker. It was 2 in release 1.0,
   7 in releases 1.1 and 1.2, and 6 with the spares in. The tenth attempt,
   the strip columns above, moved it to that corner, through which every
-  wire from the strip into the leg passes. The ECO routes only its own
-  nets, so revision 2 carries the same figure.
+  wire from the strip into the leg passes. The ECOs route only their own
+  nets, so revisions 2 and 3 carry the same figure.
 
 Known weaknesses, found by the review, the testbenches' authors, the
 project's own checks or by reasoning:
 
-- The spare plan's review left rows open until the next fix is made: the
-  ID's constant bit needs an existing read select of the ID, a signal from
-  the packer region into the register block has no path budget, gated
-  spares must not hold software-visible state, and the reach of an x1
-  spare over a long wire is judged only by sign-off (review rows P2 to P4,
-  P7 and P8). No spare sits in the bus strip or the port strip.
+- No spare sits in the bus strip or the port strip (review row P9).
+- ECO 2's bench sees the table switch only through the output FIFO and the
+  link clock crossing, so a bit set one or two cycles early or late would
+  pass it, and that rests on the equivalence checks. A clearing write in
+  the very cycle of a table load is not tested, since a ring write cannot
+  be aligned to one core cycle, and "the first access after core reset" is
+  a read posted during the reset. The interface specification does not say
+  whether a link disable during the ACT sequence restarts it; the RTL and
+  the bench's link model restart it at the next enable.
+- The change request asked that `[frozen]` `layers` name the layers that the
+  fix changes. The sign-off command reads that key as the layers that must
+  stay unchanged (it failed on each changed layer, run 26), so the
+  configuration holds every layer above M3 and names the five changed
+  masks in its reason.
+- The core register block had 12 NOR2 spares and ECO 2 used 9, so a second
+  fix there of the same kind would run short of NOR2 and use its NAND2 and
+  AOI21 cells instead.
 - The spares raised the top's hold repair. The first build with them took
   1,867 hold buffers after routing; the strip columns brought that to 727,
-  but the ECO's worst hold is now +3.1 ps (FF), from
+  but ECO 1's worst hold is now +3.1 ps (FF), from
   `u_core_regs.shadow_table[33]` to the slot allocator's table, against
   +8.1 ps on release 1.2's base.
-- The ECO's testbench was written from the interface specification by an
+- ECO 1's testbench was written from the interface specification by an
   engineer other than the author of the RTL patch, who saw the new counter
   lines of the patched RTL while looking up register names for the
   counters bench, and used one of them for an extra check of the clamp.
 - The counters bench reaches inside the design to start the 32-bit
   counters near the top and to corrupt SRAM words, since 2^32 errors cannot
   be simulated and parity errors cannot be made from the ports. It checks
-  the RTL only, not the ECO's netlist, which rests on the equivalence
+  the RTL only, not ECO 1's netlist, which rests on the equivalence
   checks. Its cycle with eight parity errors comes from the burst of reads
   when the link opens with full buffers, and the bench fails with its own
   message if the packer's read order no longer gives one.
-- The ECO's new cells sit where the free sites were, and 6 of them moved
+- ECO 1's new cells sit where the free sites were, and 6 of them moved
   away from their registers where the held wires shut in a pin. The new
   wires run at the kit's spacing beside the clock nets, whose wider
   spacing holds only between clock wires of their own.
 - The sign-off figures in `runs/signoff.csv` were written by runs of the
   working tree on layouts that the release run then rebuilt bit for bit,
   and the release run compared with them, since a release run cannot
-  record. The ECO's figures come from a run of the checks that carry them,
+  record. ECO 1's figures come from a run of the checks that carry them,
   after its full run had failed on one slew. A stricter reading of the
   constraints in the SDC read-back (commit ebc3c19) came after the release
   commit, and passed on the same views in the working tree.
@@ -246,16 +305,16 @@ limits.
 
 | Path | Content |
 |---|---|
-| `doc/` | design specification (`plan.rst`), interface specification, integration notes, review table, clock trunk plan, clock figures, scan chain table, power baseline, constraint notes, and the description of ECO 1 (`eco1.rst`) |
+| `doc/` | design specification (`plan.rst`), interface specification, integration notes, review table, clock trunk plan, clock figures, scan chain table, power baseline, constraint notes, and the descriptions of ECO 1 and ECO 2 (`eco1.rst`, `eco2.rst`) |
 | `rtl/` | SystemVerilog RTL of release 1.1: `common/` wrappers and shared units, `port/` the partition, `top/` the top level |
-| `eco/` | ECO 1: the patches of the RTL and tests, the ECO script, and its make rules and checks |
+| `eco/` | ECO 1 and ECO 2: the patches of the RTL and tests, the ECO scripts, and their make rules and checks |
 | `model/` | reference models of both levels and the SRAM simulation model |
 | `tb/` | self-checking testbenches of both levels and the ring master |
 | `tests/` | the project's own checks (four-state reset check, scan shift simulation, flat timing, clock table, shares, hand-off read-back) and the failing cases that each must catch |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan, spare cells, trunk, region balance, routing and check scripts, and the flow settings of each level by stage |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configurations of the partition, the top and ECO 1, the specification's limits, the bump feed points and the pending list |
+| `signoff/` | sign-off configurations of the partition, the top, ECO 1 and ECO 2, the specification's limits, the bump feed points and the pending list |
 | `designs/` | design files of both levels for the sign-off command |
 | `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
 
@@ -263,9 +322,10 @@ limits.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the sign-off command's lock, design, bench, mutant and coverage checks
-on both levels and, beside them, ECO 1's design and bench checks on its
-patched copy with its counters bench, that bench's failing case and its
-four-state check. It takes the partition through synthesis, floorplan,
+on both levels and, beside them, the design and bench checks of ECO 1 and
+ECO 2 on their patched copies, ECO 1's counters bench with its failing
+case, ECO 2's slot-table test with its failing case on revision 2, and the
+four-state check of each copy. It takes the partition through synthesis, floorplan,
 scan and global placement with its constraint and floorplan checks and an
 equivalence check of the placed netlist, runs the four-state reset check of
 both levels with its failing cases, runs the early sign-off of both levels,
@@ -275,18 +335,19 @@ FF with the count of registers without a clock. CI passed on a clean
 checkout of commit b09609e in 17.5 minutes on 15 cores, while run
 25 ran beside it.
 
-`make signoff` builds both levels to GDS, with their spare cells, and then
-ECO 1 from the top's routed database, with the hand-off views and pictures
-of all three. It signs off the partition, then the top and the ECO side by
-side (the levels' runs recorded, the ECO's compared with its recorded
-figures), and then runs the project's own checks on both revisions: the
+`make signoff` builds both levels to GDS, with their spare cells, then
+ECO 1 from the top's routed database and ECO 2 from ECO 1's, with the
+hand-off views and pictures of all four. It signs off the partition, then
+the top and each ECO side by side (the levels' runs recorded, the ECOs'
+compared with their recorded figures), each followed by its own chain of
+the project's checks on its revision: the
 four-state reset check, the scan shift simulation through every chain
 (which also writes the chain table of the integration notes for revision
 1), flat timing across the hierarchy in both modes at SS and FF with the
 count of registers without a clock, the clock table and the gated-flop and
 SLVT shares, each with its failing case, the read-back of the hand-off
-views with its spoiled cases, and the ECO's counters bench with its failing
-case. With `SIGNOFF_RELEASE=1` every sign-off run applies the release bars
+views with its spoiled cases, ECO 1's counters bench and ECO 2's
+slot-table test, each with its failing case. With `SIGNOFF_RELEASE=1` every sign-off run applies the release bars
 and compares its figures with `runs/signoff.csv` instead of writing them,
 so that one run is the release run of its checkout. Run 25 is `make
 signoff NUM_CORES=8 SIGNOFF_RELEASE=1` in one go from a clean checkout, on
@@ -295,8 +356,8 @@ then writes the power baseline from its runs. `make handoff-LEVEL` writes a
 level's GDS, abstract LEF, Liberty of `func` and of `shift` at SS, TT and
 FF (one session a view, from constraints without driving cells), netlist,
 SPEF and the constraints of each mode into `build/LEVEL/handoff/`, with
-`secunda_mst_eco1` as the level of revision 2; the integration notes list
-them. Each stage is redone when the content of its inputs changes, and
+`secunda_mst_eco1` and `secunda_mst_eco2` as the levels of revisions 2
+and 3; the integration notes list them. Each stage is redone when the content of its inputs changes, and
 restarts from the saved database of the stage before it.
 
 The project needs the installed `signoff` command (sign-off, version 1.6d),
