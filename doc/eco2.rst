@@ -3,9 +3,9 @@
 .. ECO 2 of the top, slot-table interrupt in metal
 .. ===========================================================================
 
-=====================================================
+======================================================
 ECO 2: an interrupt when a new slot table takes effect
-=====================================================
+======================================================
 
 1 Change
 ========

@@ -59,11 +59,19 @@ costs six more spares and eight more nets, and saves four masks.
 3 Results
 =========
 
-The last build reports its spares and layers as below.
+The last build reports its spares and layers as below. The use of each
+spare is listed in *ECO 2: an interrupt when a new slot table takes
+effect*, section 2.
 
 ::
 
-    eco: 20 spares used: spare_core_regs_0_inv_0 spare_core_regs_0_nor2_0 ...
+    eco: 20 spares used: spare_core_regs_0_inv_0 spare_core_regs_0_nor2_0
+    spare_core_regs_0_nor2_1 spare_core_regs_1_ao22_0 spare_core_regs_1_flop_0
+    spare_core_regs_1_flop_1 spare_core_regs_1_inv_0 spare_core_regs_1_inv_1
+    spare_core_regs_1_nor2_0 spare_core_regs_1_nor2_1 spare_core_regs_1_oai21_0
+    spare_core_regs_2_inv_0 spare_core_regs_2_nand2_1 spare_core_regs_2_nor2_0
+    spare_core_regs_2_nor2_1 spare_core_regs_2_oai21_0 spare_core_regs_3_nor2_0
+    spare_core_regs_3_nor2_1 spare_core_regs_4_nor2_1 spare_ring_0_ao22_0
     eco: 42 nets with new or changed pins
     eco: 11 nets lost a pin and are routed anew, 31 only gained one
     eco: 0 router markers with every net in place

@@ -53,6 +53,10 @@ Run    Level        Change                               Stage      WNS (ps)    
 25     secunda_mst  release 1.3, revision 1              sign-off   +47.7        0            +6.7        5         0    37.4%, 48,087 cells
 25     eco1         release 1.3, repeaters on far taps   sign-off   +47.6        0            +3.1        n/r       0    37.5%, 48,395 cells
 26     eco2         metal only, 20 spares, M1 to M3      sign-off   +47.6        0            +3.1        n/r       0    37.5%, 48,395 cells
+27     hdmi_port    release 1.4                          sign-off   +297.0       0            +13.5       0         0    64.1%, 18,831 cells
+27     secunda_mst  release 1.4, revision 1              sign-off   +47.7        0            +6.7        5         0    37.4%, 48,087 cells
+27     eco1         release 1.4, revision 2              sign-off   +47.6        0            +3.1        n/r       0    37.5%, 48,395 cells
+27     eco2         release 1.4, revision 3              sign-off   +47.6        0            +3.1        n/r       0    37.5%, 48,395 cells
 =====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
 
 The rows of run 23 are ECO 1 on release 1.1's routed top (level
@@ -64,7 +68,9 @@ bit those of runs 22 and 23. The route rows of run 25 are the flow's own
 figures before the repair after routing, and its sign-off rows those of
 release 1.3's release run. The row of run 26 is ECO 2 on revision 2's
 routed top of release 1.3 (level ``secunda_mst_eco2``), from its sign-off
-run in the working tree. Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
+run in the working tree. The rows of run 27 are the sign-off figures of
+release 1.4's clean run, whose layouts are bit for bit those of runs 25 and
+26. Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
 figures, run 15 compares the partition's timing view with flat timing
 on the layout of run 13, run 19 counts the registers without a clock in
 flat timing of the run 17 layout, and run 20 reads the hand-off views

@@ -31,7 +31,7 @@ commit. The releases are listed below.
 | 1.1 | f9c7667 | both levels, revision 1 of the top | run 22 |
 | 1.2 | 49010b2 | release 1.1 and ECO 1 (revision 2) | run 24 |
 | 1.3 | b09609e | spare cells in both levels, views of both modes read back, ECO 1 replayed on the new base | run 25 |
-| 1.4 | not yet made | release 1.3 and ECO 2 (revision 3), in metal on revision 2 | not yet made |
+| 1.4 | 800c9a0 | release 1.3 and ECO 2 (revision 3), in metal on revision 2 | run 27, whose last checks did not end |
 
 Release 1.3 is the base for fixes made after the base masks. The
 partition carries 14 groups of spare cells (196 cells, 28 of them scan
@@ -47,14 +47,30 @@ counters hold at all ones (*ECO 1: error counters that hold at all ones*,
 `func` and `shift`, and the SPEF and the constraints of each mode are read
 back.
 
-Both levels and the ECO are **signed off** by the sign-off command at the
-release bars, and the block meets every target of its plan but one. One
-`make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit b09609e
-(run 25) gave SIGNOFF PASS with the release bars at the partition, at the
-top of revision 1 and at the ECO, in both modes at SS and FF, and every
-project check passed on both revisions. The one open target is the top's
-global overflow, now 5 tracks over the adjusted capacity with no marker
-after detailed routing.
+Release 1.4 adds revision 3, made by ECO 2 in metal from the spares of
+release 1.3 (next section). Both levels and both ECOs are **signed off** by
+the sign-off command at the release bars, and the block meets every target
+of its plan but one. One `make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` from a
+clean checkout of commit 800c9a0 (run 27) built release 1.3, ECO 1 and ECO
+2, whose routed DEFs equal those of runs 25 and 26 bit for bit, and gave
+SIGNOFF PASS with the release bars at the partition, at the top of revision
+1, at ECO 1 and at ECO 2, in both modes at SS and FF:
+
+    SIGNOFF PASS hdmi_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS secunda_mst: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS secunda_mst_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS secunda_mst_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+In run 27 every project check of the partition and of revision 1 then
+passed, and so did each ECO's four-state check, hand-off read-back and
+benches, with ECO 1's counters bench and ECO 2's slot-table test failing on
+the older RTL as they should. The session ended before run 27 finished the
+ECOs' flat timing, clock tables, shares and scan shift checks, so `make
+signoff` was not seen to end there. Those checks of revisions 2 and 3
+passed in runs 25 and 26 on the same layouts, bit for bit.
+
+The one open target is the top's global overflow, 5 tracks over the
+adjusted capacity with no marker after detailed routing.
 
 ## Three revisions of the top
 
@@ -68,9 +84,8 @@ only reconnects pins: 20 spares of the base (18 gates and 2 scan flops, 19
 of them in the core register block and one in the ring node) take the new
 logic, and only the 42 nets whose pins change are routed again, on M2 and
 M3 with the cells' pins on M1. The three revisions are compared below.
-The figures of revisions 1 and 2 come from run 25 and those of revision 3
-from run 26, each from the sign-off command, worst over both modes at SS
-and FF.
+The figures come from the sign-off command's release runs of run 27,
+worst over both modes at SS and FF, and equal those of runs 25 and 26.
 
 | | Revision 1 | Revision 2 | Revision 3 |
 |---|---|---|---|
@@ -88,7 +103,10 @@ and FF.
 ## Targets against measured results
 
 The targets of the specification are listed below against what was
-measured on both releases. The figures of release 1.2 come from run 24, and
+measured on releases 1.2 and 1.3. Release 1.4 rebuilt release 1.3's
+layouts bit for bit in run 27, so the figures of release 1.3 stand for it,
+and revision 3's figures are those of revision 2 except where the table of
+the three revisions gives others. The figures of release 1.2 come from run 24, and
 those of release 1.3 from run 25, one `make signoff SIGNOFF_RELEASE=1` in
 one go from a clean checkout of commit b09609e: the sign-off runs of the
 partition, the top and the ECO, the flat runs named in the run's record,
@@ -202,8 +220,8 @@ Closed:
   grid, hold repair and partition view accuracy (runs 14 to 16).
 - The layout tool's own commands are called through procedures in
   `tools/layout_commands.tcl` and, for the ECO, `tools/eco_commands.tcl`.
-- CI passed on a clean checkout of commit b09609e in 17.5
-  minutes, while run 25 ran beside it.
+- CI passed on a clean checkout of commit 800c9a0 in 17.6 minutes, while
+  run 27 ran beside it.
 
 Open, with its row in `signoff/pending`:
 
@@ -332,8 +350,8 @@ both levels with its failing cases, runs the early sign-off of both levels,
 takes the partition to GDS for its scan shift check and that check's
 failing cases, and times the routed partition flat in both modes at SS and
 FF with the count of registers without a clock. CI passed on a clean
-checkout of commit b09609e in 17.5 minutes on 15 cores, while run
-25 ran beside it.
+checkout of commit 800c9a0 in 17.6 minutes on 15 cores, while run 27 ran
+beside it.
 
 `make signoff` builds both levels to GDS, with their spare cells, then
 ECO 1 from the top's routed database and ECO 2 from ECO 1's, with the
@@ -349,10 +367,10 @@ SLVT shares, each with its failing case, the read-back of the hand-off
 views with its spoiled cases, ECO 1's counters bench and ECO 2's
 slot-table test, each with its failing case. With `SIGNOFF_RELEASE=1` every sign-off run applies the release bars
 and compares its figures with `runs/signoff.csv` instead of writing them,
-so that one run is the release run of its checkout. Run 25 is `make
+so that one run is the release run of its checkout. Run 27 is `make
 signoff NUM_CORES=8 SIGNOFF_RELEASE=1` in one go from a clean checkout, on
-15 cores, ending without error after 179 minutes. `make power-table`
-then writes the power baseline from its runs. `make handoff-LEVEL` writes a
+15 cores (stopped with the session before its last checks ended). `make power-table` writes the power baseline from
+the runs of a release run. `make handoff-LEVEL` writes a
 level's GDS, abstract LEF, Liberty of `func` and of `shift` at SS, TT and
 FF (one session a view, from constraints without driving cells), netlist,
 SPEF and the constraints of each mode into `build/LEVEL/handoff/`, with
