@@ -20,6 +20,7 @@ module core_regs (
   output logic [255:0]     shadow_table,
   output logic             trigger_pending,
   input  logic             trigger_done,
+  input  logic             table_loaded,
   output logic [7:0][31:0] rate_override,
   input  logic [7:0][17:0] rate_measured,
   input  logic [7:0]       rate_valid,
@@ -205,20 +206,21 @@ module core_regs (
   // Interrupts
   // ---------------------------------------------------------------------------
 
-  logic [2:0]  irq_events;
-  logic [2:0]  irq_sticky;
-  logic [2:0]  irq_clear;
-  logic [10:0] irq_status;
-  logic [10:0] irq_enable;
+  logic [3:0]  irq_events;
+  logic [3:0]  irq_sticky;
+  logic [3:0]  irq_clear;
+  logic [11:0] irq_status;
+  logic [11:0] irq_enable;
 
-  assign irq_events = {parity_error, underflow, |rb_overflow};
-  assign irq_clear  = write_irq_status ? write_data[10:8] : 3'd0;
+  // Bit 11 is set in the cycle in which the active table is loaded
+  assign irq_events = {table_loaded, parity_error, underflow, |rb_overflow};
+  assign irq_clear  = write_irq_status ? write_data[11:8] : 4'd0;
   assign irq_status = {irq_sticky, irq_sync};
 
   // An event in the cycle of a clearing write stays set.
   always_ff @(posedge clk) begin
     if (rst) begin
-      irq_sticky <= 3'd0;
+      irq_sticky <= 4'd0;
     end else begin
       irq_sticky <= (irq_sticky & ~irq_clear) | irq_events;
     end
@@ -226,9 +228,9 @@ module core_regs (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      irq_enable <= 11'd0;
+      irq_enable <= 12'd0;
     end else if (write_irq_enable) begin
-      irq_enable <= write_data[10:0];
+      irq_enable <= write_data[11:0];
     end
   end
 
@@ -244,7 +246,9 @@ module core_regs (
       irq             <= 1'b0;
       port_status     <= 8'd0;
     end else begin
-      underflow_count <= underflow_count + {31'd0, underflow};
+      if (underflow && underflow_count != 32'hFFFF_FFFF) begin
+        underflow_count <= underflow_count + 32'd1;
+      end
       irq             <= |(irq_status & irq_enable);
       port_status     <= locked_sync & region_run[7:0];
     end
@@ -314,8 +318,8 @@ module core_regs (
     case (index_control)
       3'd0:    read_control <= {16'd0, port_en, 7'd0, link_en};
       3'd1:    read_control <= {31'd0, trigger_pending};
-      3'd2:    read_control <= {21'd0, irq_status};
-      3'd3:    read_control <= {21'd0, irq_enable};
+      3'd2:    read_control <= {20'd0, irq_status};
+      3'd3:    read_control <= {20'd0, irq_enable};
       3'd4:    read_control <= mtp_count;
       3'd5:    read_control <= adv_cycles;
       3'd6:    read_control <= underflow_count;

@@ -19,6 +19,7 @@ module mst_packer (
   input  logic [255:0]     shadow_table,
   input  logic             trigger_pending,
   output logic             trigger_done,
+  output logic             table_loaded,
   input  logic [7:0][31:0] rate_override,
   output logic [7:0][17:0] rate_measured,
   output logic [7:0]       rate_valid,
@@ -107,6 +108,7 @@ module mst_packer (
     .trigger_done    (trigger_done),
     .header_symbol   (header_symbol),
     .table_switch    (table_switch),
+    .table_loaded    (table_loaded),
     .allocated       (allocated),
     .stream          (stream)
   );
@@ -306,7 +308,8 @@ module mst_packer (
   // Counters
   // ---------------------------------------------------------------------------
 
-  logic [3:0] parity_error_count;
+  logic [3:0]  parity_error_count;
+  logic [32:0] parity_error_sum;
 
   // Bad words in this cycle
   always_comb begin
@@ -315,6 +318,9 @@ module mst_packer (
       parity_error_count = parity_error_count + 4'(stream_parity_error[port]);
     end
   end
+
+  // The total holds at all ones once the sum would pass it.
+  assign parity_error_sum = {1'b0, parity_errors} + 33'(parity_error_count);
 
   always_ff @(posedge clk) begin
     if (region_rst) begin
@@ -325,7 +331,7 @@ module mst_packer (
     end else begin
       mtp_count     <= mtp_count + 32'(header_count);
       adv_cycles    <= adv_cycles + 32'(advance);
-      parity_errors <= parity_errors + 32'(parity_error_count);
+      parity_errors <= parity_error_sum[32] ? 32'hFFFF_FFFF : parity_error_sum[31:0];
       parity_error  <= stream_parity_error != '0;
     end
   end

@@ -154,7 +154,9 @@ module rb_ctrl (
       rd_valid  <= read_done;
       credit    <= pop;
       overflow  <= drop;
-      dropped   <= dropped + {15'd0, overflow};
+      if (overflow && dropped != 16'hFFFF) begin
+        dropped <= dropped + 16'd1;
+      end
     end
   end
 

@@ -695,6 +695,7 @@ module secunda_mst (
   logic [255:0]     shadow_table;
   logic             trigger_pending;
   logic             trigger_done;
+  logic             table_loaded;
   logic [7:0][31:0] rate_override;
   logic [7:0][17:0] rate_measured;
   logic [7:0]       rate_valid;
@@ -720,6 +721,7 @@ module secunda_mst (
     .shadow_table     (shadow_table),
     .trigger_pending  (trigger_pending),
     .trigger_done     (trigger_done),
+    .table_loaded     (table_loaded),
     .rate_override    (rate_override),
     .rate_measured    (rate_measured),
     .rate_valid       (rate_valid),
@@ -836,6 +838,7 @@ module secunda_mst (
     .shadow_table     (shadow_table),
     .trigger_pending  (trigger_pending),
     .trigger_done     (trigger_done),
+    .table_loaded     (table_loaded),
     .rate_override    (rate_override),
     .rate_measured    (rate_measured),
     .rate_valid       (rate_valid),

@@ -16,6 +16,7 @@ module slot_alloc (
   output logic         trigger_done,
   output logic [8:0]   header_symbol,
   output logic         table_switch,
+  output logic         table_loaded,
   output logic         allocated,
   output logic [2:0]   stream
 );
@@ -54,6 +55,9 @@ module slot_alloc (
       endcase
     end
   end
+
+  // The active table takes the shadow table at the end of this cycle
+  assign table_loaded = table_switch & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

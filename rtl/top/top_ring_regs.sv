@@ -19,7 +19,7 @@ module top_ring_regs (
   localparam logic [7:0]  ADDR_SCRATCH     = 8'h01;
   localparam logic [7:0]  ADDR_PORT_LOCKED = 8'h02;
   localparam logic [7:0]  ADDR_NODE_STATUS = 8'h03;
-  localparam logic [31:0] ID               = 32'h5EC0_0001;
+  localparam logic [31:0] ID               = 32'h5EC0_0003;
 
   logic [31:0] scratch;
   logic        timed_out;
