@@ -101,9 +101,6 @@ $(1)_DEPS         ?=
 $(1)_EXTRA_INPUTS ?=
 endef
 
-# ECOs are levels of their own, on copies of the tree
--include $(wildcard eco/*/eco.mk)
-
 $(foreach level,$(LEVELS),$(eval $(call level_defaults,$(level))))
 
 # ---------------------------------------------------------------------------
@@ -438,6 +435,33 @@ test-xcheck: FORCE
 	done
 
 # ---------------------------------------------------------------------------
+# Top benches outside the sign-off command's twelve runs
+# ---------------------------------------------------------------------------
+# The error counters start near the top of their range, set through the
+# hierarchy, since 2^32 errors cannot be simulated. The table-interrupt test
+# also runs at the end of config_closed in the sign-off's bench.
+top_bench_files = $(call json_list,designs/secunda_mst.json,files) tests/xcheck/icg_model.sv \
+  model/fakeram_256x64.sv model/hdmi_model_pkg.sv model/mst_model_pkg.sv tb/ring_master.sv
+
+bench-counters: FORCE
+	@mkdir -p $(BUILD)/benches/counters
+	@printf '%s\n' $(top_bench_files) tb/secunda_mst_counters_tb.sv > $(BUILD)/benches/counters/files.f
+	$(SIM_EXE) sim -f $(BUILD)/benches/counters/files.f --top secunda_mst_counters_tb --seed 1 \
+	  > $(BUILD)/benches/counters/run.log 2>&1 || { tail -5 $(BUILD)/benches/counters/run.log; exit 1; }
+	@grep "COUNTERS PASS" $(BUILD)/benches/counters/run.log
+
+bench-table-irq: FORCE
+	@mkdir -p $(BUILD)/benches/table_irq
+	@printf '%s\n' $(top_bench_files) tb/secunda_mst_tb.sv > $(BUILD)/benches/table_irq/files.f
+	$(SIM_EXE) sim -f $(BUILD)/benches/table_irq/files.f --top secunda_mst_tb --seed 1 +test=table_irq \
+	  > $(BUILD)/benches/table_irq/run.log 2>&1 || { tail -5 $(BUILD)/benches/table_irq/run.log; exit 1; }
+	@grep -q "BENCH PASS" $(BUILD)/benches/table_irq/run.log \
+	  || { echo "bench-table-irq: no BENCH PASS"; tail -5 $(BUILD)/benches/table_irq/run.log; exit 1; }
+	@echo "bench-table-irq: $$(grep -m1 'BENCH PASS' $(BUILD)/benches/table_irq/run.log)"
+
+.PHONY: bench-counters bench-table-irq
+
+# ---------------------------------------------------------------------------
 # Scan shift simulation through every chain of a routed level
 # ---------------------------------------------------------------------------
 scan_run = SCAN_SIM='$(SCAN_SIM)' BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/scan_shift.py
@@ -518,27 +542,19 @@ test-flat:
 # ---------------------------------------------------------------------------
 # Sign-off: every level to GDS, the sign-off command, the project's checks
 # ---------------------------------------------------------------------------
-# The partition is signed off first, since the top's run reads its result.
-# The top and each ECO then go side by side, each signed off and then
-# checked by its own chain of the project's checks, and the chains share no
-# output. The levels' runs are recorded, unless SIGNOFF_RELEASE is set. An
-# ECO's run is compared with its recorded figures, because two runs that
-# record at once would write runs/signoff.csv together. A failing run or
-# check does not stop the rest, and the target fails at the end if any
-# failed.
-LEVEL_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck scan-hdmi_port scan-secunda_mst test-scan \
-                flat-timing clock-table shares test-flat test-handoff-hdmi_port test-handoff-secunda_mst
-OWN_CHECKS   ?= $(LEVEL_CHECKS) $(ECO_OWN_CHECKS)
-
-# Checks of one ECO level, whose names carry its short name (eco1, eco2)
-eco_checks = $(foreach check,$(ECO_OWN_CHECKS),$(if $(findstring $(subst secunda_mst_,,$(1)),$(check)),$(check)))
+# The partition is signed off first, since the top's run reads its result,
+# then the top, and then the project's own checks. The runs are recorded,
+# unless SIGNOFF_RELEASE is set. A failing run or check does not stop the
+# rest, and the target fails at the end if any failed.
+OWN_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck bench-counters bench-table-irq \
+              scan-hdmi_port scan-secunda_mst test-scan flat-timing clock-table shares test-flat \
+              test-handoff-hdmi_port test-handoff-secunda_mst
 
 # With SIGNOFF_RELEASE=1 every run applies the release bars and compares
 # its figures with the record instead of writing it, so that one make
 # signoff is the release run of its checkout.
 SIGNOFF_RELEASE ?=
 SIGNOFF_RECORD   = $(if $(SIGNOFF_RELEASE),--release,--record)
-SIGNOFF_COMPARE  = $(if $(SIGNOFF_RELEASE),--release)
 
 # $(call signoff_level,LEVEL,OPTIONS)
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out $(BUILD)/signoff/$(1) \
@@ -548,20 +564,13 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out $
 check_chain = failed=0; for check in $(1); do $(MAKE) --no-print-directory $$check || failed=1; done; \
   exit $$failed
 
-# $(call signoff_branch,LEVEL,OPTIONS,CHECKS): the level's run, then its checks
-signoff_branch = (branch=0; $(call signoff_level,$(1),$(2)) || branch=1; tail -1 $(BUILD)/signoff_$(1).log; \
-  ($(call check_chain,$(3))) || branch=1; exit $$branch)
-
-signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda_mst $(HANDOFF_LIB_COPIES) \
-         $(foreach level,$(ECO_LEVELS),synth-$(level) handoff-$(level) picture-$(level))
+signoff: handoff-hdmi_port handoff-secunda_mst picture-hdmi_port picture-secunda_mst $(HANDOFF_LIB_COPIES)
 	@status=0; \
-	$(call signoff_level,hdmi_port,$(SIGNOFF_RECORD)) || status=1; \
-	tail -1 $(BUILD)/signoff_hdmi_port.log; \
-	pids=""; \
-	$(call signoff_branch,secunda_mst,$(SIGNOFF_RECORD),$(LEVEL_CHECKS)) & pids="$$pids $$!"; \
-	$(foreach level,$(ECO_LEVELS),$(call signoff_branch,$(level),$(SIGNOFF_COMPARE),$(call eco_checks,$(level))) \
-	  & pids="$$pids $$!";) \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in hdmi_port secunda_mst; do \
+	  $(call signoff_level,$$level,$(SIGNOFF_RECORD)) || status=1; \
+	  tail -1 $(BUILD)/signoff_$$level.log; \
+	done; \
+	($(call check_chain,$(OWN_CHECKS))) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -574,9 +583,7 @@ POWER_RUN ?= the last make signoff
 power-table:
 	$(PYTHON) doc/gen_power_table.py doc/power_table.rst "$(POWER_RUN)" \
 	  hdmi_port $(BUILD)/signoff/hdmi_port $(BUILD)/hdmi_port/final.v designs/hdmi_port.json \
-	  secunda_mst $(BUILD)/signoff/secunda_mst $(BUILD)/secunda_mst/final.v designs/secunda_mst.json \
-	  $(foreach level,$(ECO_LEVELS),$(level) $(BUILD)/signoff/$(level) $(BUILD)/$(level)/final.v \
-	    $(BUILD)/$(level)/design.json)
+	  secunda_mst $(BUILD)/signoff/secunda_mst $(BUILD)/secunda_mst/final.v designs/secunda_mst.json
 
 # ---------------------------------------------------------------------------
 # CI: sources and benches, the partition's flow, early sign-off of each level,
@@ -586,12 +593,8 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION  ?= lock,design,bench,mutants,coverage
 
-ci: ci-benches xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early scan-hdmi_port test-scan \
-    flat-hdmi_port
-
-# The ECOs' benches run beside the levels' own, which share no file with them.
-ci-benches:
-	$(MAKE) --no-print-directory -j 2 ci-function $(ECO_CI)
+ci: ci-function bench-counters bench-table-irq xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early \
+    scan-hdmi_port test-scan flat-hdmi_port
 
 ci-function:
 	$(SIGNOFF) run signoff/hdmi_port.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) \
@@ -725,9 +728,7 @@ test-handoff-%: $(HANDOFF_LIB_COPIES) FORCE
 	done; \
 	exit $$status
 
-.PHONY: ci ci-benches ci-function ci-early ci-flow test-xcheck test-scan signoff flat-timing clock-table shares test-flat \
+.PHONY: ci ci-function ci-early ci-flow test-xcheck test-scan signoff flat-timing clock-table shares test-flat \
         power-table FORCE
 FORCE:
 
-# Own checks of each ECO's layout
--include $(wildcard eco/*/checks.mk)
