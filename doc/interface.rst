@@ -250,8 +250,10 @@ bits 56 to 63. Both use the generator 1 + x^6 + x^7 + x^8. The parity is
 computed in an 8-bit register p, cleared before the first data bit. For each
 data bit d, LSB first, f = d XOR p[0], p is shifted right by one, and p is
 XORed with 0x83 when f is 1. Parity bit j of the codeword is then p[j]. A
-single-bit error in a codeword is corrected and counted; two or more make the
-codeword uncorrectable and are counted, and the packet is then not stored.
+single-bit error in a codeword is corrected and counted. Two errors make the
+codeword uncorrectable, which is counted, and the packet is then not stored.
+Three or more errors may be miscorrected, since the generator has the factor
+1 + x.
 
 Every packet is counted. A packet whose HB0 equals ``PKT_TYPE`` and whose
 codewords were all correct or corrected is written to the packet store.
@@ -315,12 +317,15 @@ From the first ``core_clk`` edge at which ``core_rst_n`` is low,
 --------------------------
 
 Pixels cross into core_clk through a FIFO of ``CDC_FIFO_DEPTH`` entries (even,
-8 to 24; 16 by default), each entry two characters' worth of pixels and their
-line and frame markers. When it is full, the rx side drops what comes in
-until the next active line start, and counts one overflow event. The first
-entry kept after a loss is marked, and the formatter then closes the line that
-was cut short with BS and VB-ID (bit 0 clear) and its SF padding before it
-sends anything else, so the stream stays framed.
+8 to 24, and 24 by default), each entry two characters' worth of pixels and
+their line and frame markers. When it is full, the rx side drops what comes in
+until the next active line start. One overflow event is counted for each line
+that loses entries, so a line start that finds the FIFO still full counts
+again. The first entry kept after a loss is marked, and the formatter then
+closes the line that was cut short with BS and VB-ID (bit 0 clear) and its SF
+padding before it sends anything else, so the stream stays framed. When the
+first line of a frame is lost, its BS and VB-ID with bit 0 set are lost with
+it.
 
 5.6 Rate report
 ---------------
@@ -405,6 +410,8 @@ packer sends the ACT sequence in four consecutive MTP headers: 0x1BC, 0x1FB,
 0x1FB, 0x1BC. At the start of the MTP that follows the fourth, the active table
 is loaded from the shadow table as it stands in that cycle, and the trigger is
 no longer pending. The new table governs slots 1 to 63 of that MTP onwards.
+A link disable during the ACT sequence ends it, the trigger stays pending,
+and the sequence starts again at the first MTP header after the next enable.
 After the link is enabled the active table is empty until a trigger takes
 effect.
 
@@ -542,11 +549,15 @@ OPENING       open          asserted         RUN after 4 cycles
 A rate-buffer controller is reset with its own port's region, not with its
 pair. While a port's region is not running, the packer clears that stream's
 queue, funnel, open reads and fraction, and the controller ignores its write
-bus. A register read of a region that is not running answers ERROR. In
+bus. The stream's symbols already taken from its queue when the region stops
+running are still sent, the rest of the cut line is lost, and the stream's
+slots are stuff slots until the restart. A register read of a region that is not running answers ERROR. In
 ``test_mode`` every gate is open.
 
 9 Registers
 ===========
+
+Bits that the tables below do not list read 0 and ignore writes.
 
 9.1 Top node, ring_clk
 ----------------------
@@ -579,15 +590,19 @@ Addr       Name             Acc   Reset   Bits
                                           [10] parity error, [11] new slot table in
                                           effect (revision 3 only)
 0x43       IRQ_ENABLE       RW    0       enables for IRQ_STATUS
-0x44       MTP_COUNT        RO P  0       MTPs sent since the link was enabled
+0x44       MTP_COUNT        RO P  0       MTPs sent since the link was enabled, each
+                                          counted when its header slot is counted
 0x45       ADV_CYCLES       RO P  0       cycles in which the slot counter advanced
 0x46       UNDERFLOWS       RO    0       link underflows
 0x47       PARITY_ERRORS    RO P  0       words read with bad parity
 0x48-4F    SHADOW_TABLE     RW    0       slot 8i+j in bits [4j+3:4j]: [3] allocated,
                                           [2:0] stream; slot 0 is ignored
 0x50-57    RATE_OVERRIDE    RW    0       [31] enable, [17:0] rate, 6.12
-0x58-5F    RATE             RO P  0       [31] valid, [17:0] measured rate, 6.12
-0x60-67    RB_STATUS        RO R  0       [8:0] level in words, [31:16] words dropped
+0x58-5F    RATE             RO P  0       [31] valid, [17:0] measured rate, 6.12,
+                                          which reads 0 while [31] is 0
+0x60-67    RB_STATUS        RO R  0       [8:0] words in the rate buffer's SRAM,
+                                          without its write queue and the packer's
+                                          queue, [31:16] words dropped
 0x68       GATE_STATUS      RO    0       [12:0] region running: [7:0] ports,
                                           [11:8] pairs, [12] packer
 =========  ===============  ====  ======  ====================================================
@@ -661,7 +676,9 @@ SB0 to SB6. Byte b of the 28 subpacket bytes (b = 7n + k for subpacket n, byte
 k) is in word 0x51 + b/4, bits [8(b mod 4)+7 : 8(b mod 4)].
 
 Lines are counted from HSYNC rising edge to HSYNC rising edge, frames from
-VSYNC rising edge to VSYNC rising edge.
+VSYNC rising edge to VSYNC rising edge. A VSYNC that is already high at lock
+or at the end of rx reset starts a frame, so the first V_TOTAL and V_ACTIVE
+reported after lock or rx reset may be short.
 
 9.5 Revisions of the top
 ------------------------

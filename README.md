@@ -243,9 +243,7 @@ project's own checks or by reasoning:
   pass it, and that rests on the equivalence checks. A clearing write in
   the very cycle of a table load is not tested, since a ring write cannot
   be aligned to one core cycle, and "the first access after core reset" is
-  a read posted during the reset. The interface specification does not say
-  whether a link disable during the ACT sequence restarts it; the RTL and
-  the bench's link model restart it at the next enable.
+  a read posted during the reset.
 - The change request asked that `[frozen]` `layers` name the layers that the
   fix changes. The sign-off command reads that key as the layers that must
   stay unchanged (it failed on each changed layer, run 26), so the
