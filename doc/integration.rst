@@ -388,11 +388,15 @@ region through gate control.
 
 Each domain can be reset alone. Every FIFO that crosses from or into the
 domain is then emptied by the reset handshake and reads as full and empty
-until both sides are out of reset, and the state of the other domains is
-kept. A register bridge does not acknowledge while the domain behind it is
-in reset, and carries out a request that is still up when that reset ends.
-An ``rx_rst_nN`` pulse that arrives while rx_clkN is stopped is kept by the
-synchronizer and takes effect when the clock returns.
+from the first clock edge of the reset until both sides are out of reset,
+and the state of the other domains is kept. A register bridge does not
+acknowledge while the domain behind it is in reset, except for an access
+that meets the first clock edge of the reset, which is carried out and
+acknowledged while the reset wins over its write. It carries out a request
+that is still up when that reset ends. An ``rx_rst_nN`` pulse that arrives
+while rx_clkN is stopped is kept by the synchronizer and takes effect when
+the clock returns, and the port's lock status reads 0 from the assertion all
+the same.
 
 5.2 Power-up
 ------------
@@ -612,19 +616,12 @@ metal 0.072 um. The obstruction stays over the block's own wire behind each
 pin. The partition's LEF needs neither change, because its pins reach its
 edge and it has no obstruction above M5.
 
-Revision 2 of the top, made by the change in *ECO 1: error counters that
-hold at all ones*, has its own views, written by ``make
-handoff-secunda_mst_eco1`` into ``build/secunda_mst_eco1/handoff/`` under
-the same file names. Its ports, pins and outline are those of revision 1,
-and a chip that takes revision 2 replaces every view of the top. The
-partition's views do not change.
-
-Revision 3, made by the change in *ECO 2: an interrupt when a new slot
-table takes effect*, has its views in ``build/secunda_mst_eco2/handoff/``,
-written by ``make handoff-secunda_mst_eco2``. It changes only the masks of
-M1, V1, M2, V2 and M3 of revision 2, so its LEF, pins and outline are those
-of revisions 1 and 2. Its Liberty, netlist, SPEF and GDS replace those of
-revision 2.
+The views are those of revision 3 of the top (ID 0x5EC00003), made from
+its RTL by the whole flow. The views of revisions 1 and 2, and those of
+revision 3 made in metal from revision 2, were written by the ECO flows of
+commit 94661c7 and are not built from later commits. Their ports, pins and
+outline are those of the present top, so a chip that takes the present
+views replaces every view of the top and of the partition.
 
 8.2 Accuracy of the partition's view
 ------------------------------------

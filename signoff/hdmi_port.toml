@@ -86,8 +86,14 @@ reason = "two-flop synchronizers: the crossing FIFO's Gray pointers and handshak
 [[crossing]]
 scheme = "reset"
 from   = ["rx_rst_n"]
-to     = ["u_rx_reset.stage"]
-reason = "rx_clk reset synchronizer"
+to     = ["u_rx_reset.stage", "u_regs.u_sync_rx.meta"]
+reason = "rx_clk reset synchronizer, and the two-flop synchronizer that takes the rx reset into ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rx_reset.stage"]
+to     = ["u_regs.u_sync_rx.meta"]
+reason = "rx reset taken into ring_clk through two flops to mask the lock and heartbeat, whose flops keep their value through an rx reset while rx_clk is stopped"
 
 [[crossing]]
 scheme = "reset"
@@ -113,4 +119,37 @@ reason = "bridge answer held while the node's synchronized acknowledge is open"
 [[crossing]]
 scheme = "other"
 from   = ["rx_rst_n"]
-reason = "reset assertion: the synchronizer clears at once so that a reset works with its clock stopped, and the registers behind it take the reset at their next edge; one left unsettled by that edge is reset again a cycle later, since the reset holds for two cycles after release"
+to     = ["u_bridge.access", "u_bridge.read_wait", "u_bridge.settle", "u_fifo.write_flag",
+          "u_rx.g_align[0].u_align.hit_run", "u_rx.g_align[0].u_align.lock_state",
+          "u_rx.g_align[0].u_align.locked", "u_rx.g_align[0].u_align.miss_count",
+          "u_rx.g_align[0].u_align.offset", "u_rx.g_align[0].u_align.previous",
+          "u_rx.g_align[0].u_align.stray_count", "u_rx.g_align[1].u_align.hit_run",
+          "u_rx.g_align[1].u_align.lock_state", "u_rx.g_align[1].u_align.locked",
+          "u_rx.g_align[1].u_align.miss_count", "u_rx.g_align[1].u_align.offset",
+          "u_rx.g_align[1].u_align.previous", "u_rx.g_align[1].u_align.stray_count",
+          "u_rx.g_align[2].u_align.hit_run", "u_rx.g_align[2].u_align.lock_state",
+          "u_rx.g_align[2].u_align.locked", "u_rx.g_align[2].u_align.miss_count",
+          "u_rx.g_align[2].u_align.offset", "u_rx.g_align[2].u_align.previous",
+          "u_rx.g_align[2].u_align.stray_count", "u_rx.g_descramble[0].u_descramble.lfsr",
+          "u_rx.g_descramble[1].u_descramble.lfsr", "u_rx.g_descramble[2].u_descramble.lfsr",
+          "u_rx.hdmi_data_q", "u_rx.heartbeat", "u_rx.heartbeat_count", "u_rx.locked", "u_rx.stream_control",
+          "u_rx.stream_first", "u_rx.stream_island", "u_rx.stream_packet", "u_rx.stream_pixel",
+          "u_rx.stream_valid", "u_rx.u_deskew.age", "u_rx.u_deskew.collecting", "u_rx.u_deskew.delay",
+          "u_rx.u_deskew.history_valid", "u_rx.u_deskew.position", "u_rx.u_deskew.run", "u_rx.u_deskew.seen",
+          "u_rx.u_deskew.valid_out", "u_rx.u_entry.dropping", "u_rx.u_entry.hold_frame_start",
+          "u_rx.u_entry.hold_line_start", "u_rx.u_entry.hold_pixel", "u_rx.u_entry.hold_valid",
+          "u_rx.u_entry.overflows", "u_rx.u_packet.complete_q", "u_rx.u_packet.corrected_count",
+          "u_rx.u_packet.corrected_sum", "u_rx.u_packet.failed_count", "u_rx.u_packet.failed_sum",
+          "u_rx.u_packet.header_parity", "u_rx.u_packet.index", "u_rx.u_packet.packet_count",
+          "u_rx.u_packet.store", "u_rx.u_packet.sub_parity", "u_rx.u_period.char_control",
+          "u_rx.u_period.char_first", "u_rx.u_period.char_island", "u_rx.u_period.char_packet",
+          "u_rx.u_period.char_pixel", "u_rx.u_period.char_reseed", "u_rx.u_period.char_valid",
+          "u_rx.u_period.first_pending", "u_rx.u_period.island_preamble", "u_rx.u_period.mode",
+          "u_rx.u_period.run", "u_rx.u_period.video_preamble", "u_rx.u_regs.packet_type",
+          "u_rx.u_regs.scramble_enable", "u_rx.u_timing.active_count", "u_rx.u_timing.char_count",
+          "u_rx.u_timing.frame_first", "u_rx.u_timing.frame_seen", "u_rx.u_timing.h_active",
+          "u_rx.u_timing.h_total", "u_rx.u_timing.hsync", "u_rx.u_timing.in_line", "u_rx.u_timing.line_count",
+          "u_rx.u_timing.line_seen", "u_rx.u_timing.pixel_count", "u_rx.u_timing.rate_first",
+          "u_rx.u_timing.rate_mark", "u_rx.u_timing.rate_symbols", "u_rx.u_timing.v_active",
+          "u_rx.u_timing.v_total", "u_rx.u_timing.vsync"]
+reason = "reset assertion into rx_clk registers that the reset clears. Each is cleared at the first rx_clk edge of the reset and held cleared while it lasts, and one left unsettled by that edge is cleared at the next. Besides the FIFO write flag, only the lock and heartbeat are read in another domain, and the ring side masks them with the synchronized rx reset, so a value kept while rx_clk is stopped is not used"

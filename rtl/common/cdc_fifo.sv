@@ -95,7 +95,9 @@ module cdc_fifo #(
     end
   end
 
-  assign write_busy = wrst | write_flag | write_ack | read_flag_sync | read_ack_sync;
+  // A reset is asserted between clock edges, so it is left out of the
+  // enables. The flag it sets at its first edge blocks every later write.
+  assign write_busy = write_flag | write_ack | read_flag_sync | read_ack_sync;
   assign wr_full    = write_busy | (write_level[USED_BITS-1:0] == USED_FULL);
   assign wr_used    = write_busy ? USED_FULL : write_level[USED_BITS-1:0];
   assign write_push = wr_en & ~wr_full;
@@ -154,7 +156,8 @@ module cdc_fifo #(
   );
 
   // Empty and head entry
-  assign read_busy = rrst | read_flag | read_ack | write_flag_sync | write_ack_sync;
+  // Flops only, as on the write side
+  assign read_busy = read_flag | read_ack | write_flag_sync | write_ack_sync;
   assign rd_empty  = read_busy | (read_gray == write_gray_sync);
   assign read_pop  = rd_en & ~rd_empty;
 

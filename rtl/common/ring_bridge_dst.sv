@@ -64,14 +64,17 @@ module ring_bridge_dst (
   end
 
   // Register access
-  assign reg_wr    = access & access_write & ~rst;
-  assign reg_rd    = access & ~access_write & ~rst;
+  // The reset is asserted between clock edges, so it stays out of the access
+  // strobes. An access that meets the first reset edge is carried out and
+  // acknowledged, and the reset of the register wins over its write.
+  assign reg_wr    = access & access_write;
+  assign reg_rd    = access & ~access_write;
   assign reg_wdata = br_wdata;
 
-  // Reset never raises the acknowledge and never drops it early. Dropping it
-  // before the request falls would repeat the access once the reset ends.
+  // Reset never drops the acknowledge early. Dropping it before the request
+  // falls would repeat the access once the reset ends.
   always_ff @(posedge clk) begin
-    if (access && !rst) begin
+    if (access) begin
       br_ack <= 1'b1;
     end else if (!request_sync) begin
       br_ack <= 1'b0;

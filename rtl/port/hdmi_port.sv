@@ -205,6 +205,7 @@ module hdmi_port #(
     .loc_rdata     (loc_rdata),
     .loc_err       (loc_err),
     .wr_timeout    (wr_timeout),
+    .rx_reset      (rx_rst),
     .rx_locked     (rx_locked),
     .rx_heartbeat  (rx_heartbeat),
     .status_locked (status_locked),

@@ -12,6 +12,7 @@ module port_ring_regs (
   output logic [31:0] loc_rdata,
   output logic        loc_err,
   input  logic        wr_timeout,
+  input  logic        rx_reset,
   input  logic        rx_locked,
   input  logic        rx_heartbeat,
   output logic        status_locked,
@@ -30,25 +31,34 @@ module port_ring_regs (
   // rx clock monitor and lock
   // ---------------------------------------------------------------------------
 
+  logic       reset_sync;
   logic       locked_sync;
   logic       heartbeat_sync;
   logic       heartbeat_last;
+  logic       heartbeat_edge;
   logic [7:0] quiet_count;
   logic       rx_running;
+  logic       rx_locked_valid;
   logic       locked_q;
   logic       running_next;
   logic       locked_next;
 
-  sync_2ff #(.WIDTH(2)) u_sync_rx (
+  sync_2ff #(.WIDTH(3)) u_sync_rx (
     .clk (clk),
-    .d   ({rx_locked, rx_heartbeat}),
-    .q   ({locked_sync, heartbeat_sync})
+    .d   ({rx_reset, rx_locked, rx_heartbeat}),
+    .q   ({reset_sync, locked_sync, heartbeat_sync})
   );
+
+  // The lock and heartbeat flops are reset only at an rx_clk edge, so with
+  // rx_clk stopped they keep their last or power-up value through an rx
+  // reset. The rx reset itself is set at once, so it masks both here.
+  assign rx_locked_valid = locked_sync & ~reset_sync;
+  assign heartbeat_edge  = (heartbeat_sync != heartbeat_last) & ~reset_sync;
 
   // The heartbeat toggles every 8 rx_clk cycles, well inside 256 ring_clk
   // cycles at the slowest rx_clk.
-  assign running_next = (heartbeat_sync != heartbeat_last) | (rx_running & (quiet_count != 8'd255));
-  assign locked_next  = locked_sync & running_next;
+  assign running_next = heartbeat_edge | (rx_running & (quiet_count != 8'd255));
+  assign locked_next  = rx_locked_valid & running_next;
 
   // Ring reset leaves rx_clk marked running, so a clock that is already
   // stopped is reported as a stop 256 cycles later and nothing fires at start-up.
@@ -61,13 +71,13 @@ module port_ring_regs (
       status_locked  <= 1'b0;
     end else begin
       heartbeat_last <= heartbeat_sync;
-      if (heartbeat_sync != heartbeat_last) begin
+      if (heartbeat_edge) begin
         quiet_count <= 8'd0;
       end else if (quiet_count != 8'd255) begin
         quiet_count <= quiet_count + 8'd1;
       end
       rx_running    <= running_next;
-      locked_q      <= locked_sync;
+      locked_q      <= rx_locked_valid;
       status_locked <= locked_next;
     end
   end

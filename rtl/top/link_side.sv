@@ -16,7 +16,9 @@ module link_side (
 
   logic started;
 
-  assign fifo_pop = dp_ready & ~fifo_empty & ~link_rst;
+  // The link reset stays out of the pop, which moves the read pointer. The
+  // FIFO reads as empty from the first edge of the reset.
+  assign fifo_pop = dp_ready & ~fifo_empty;
 
   // An empty FIFO counts as an underflow only after the first word
   always_ff @(posedge link_clk) begin
