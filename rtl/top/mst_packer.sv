@@ -173,6 +173,7 @@ module mst_packer (
   logic                              pair_counted;
   logic [7:0][17:0]                  rate_used;
   logic [7:0]                        claim;
+  logic [7:0]                        flush;
   logic [7:0][QUEUE_WORDS-1:0]       read_select;
   logic [7:0][2:0]                   read_offset;
   logic [7:0][QUEUE_WORDS-1:0][62:0] queue_words;
@@ -208,6 +209,7 @@ module mst_packer (
       .slot_new_table (lookup_new_table),
       .slot_owned     (lookup_owner[port]),
       .claim          (claim[port]),
+      .flush          (flush[port]),
       .read_select    (read_select[port]),
       .read_offset    (read_offset[port]),
       .queue_words    (queue_words[port]),
@@ -246,6 +248,7 @@ module mst_packer (
     .slot_valid  (lookup_valid),
     .slot_odd    (lookup_odd),
     .slot_claim  (claim),
+    .slot_flush  (flush != '0),
     .slot_symbol (lookup_symbol),
     .word_select (claim_select),
     .word_offset (claim_offset),

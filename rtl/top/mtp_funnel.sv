@@ -11,6 +11,7 @@ module mtp_funnel #(
   input  logic                                 slot_valid,
   input  logic                                 slot_odd,
   input  logic [7:0]                           slot_claim,
+  input  logic                                 slot_flush,
   input  logic [8:0]                           slot_symbol,
   input  logic [QUEUE_WORDS-1:0]               word_select,
   input  logic [2:0]                           word_offset,
@@ -20,6 +21,8 @@ module mtp_funnel #(
   output logic [3:0][8:0]                      half_data
 );
 
+  localparam logic [8:0] STUFF = 9'h1F7;
+
   // ---------------------------------------------------------------------------
   // Word select
   // ---------------------------------------------------------------------------
@@ -27,6 +30,7 @@ module mtp_funnel #(
   logic                   select_valid;
   logic                   select_odd;
   logic                   select_data;
+  logic                   select_flush;
   logic [8:0]             select_symbol;
   logic [7:0]             select_stream;
   logic [QUEUE_WORDS-1:0] select_word;
@@ -41,6 +45,7 @@ module mtp_funnel #(
     end
     select_odd    <= slot_odd;
     select_data   <= |slot_claim;
+    select_flush  <= slot_flush;
     select_symbol <= slot_symbol;
     select_stream <= slot_claim;
     select_word   <= word_select;
@@ -76,6 +81,7 @@ module mtp_funnel #(
   logic [8:0]      shift_symbol;
   logic [9:0][8:0] shift_window;
   logic [6:0]      shift_offset;
+  logic [3:0]      shift_fill;
 
   // Symbol window
   always_ff @(posedge clk) begin
@@ -91,13 +97,23 @@ module mtp_funnel #(
     shift_offset <= 7'(1) << select_offset;
   end
 
+  // A flush ends at the head word, so lanes past it carry SF. The lane mask
+  // is registered here to keep the flush out of the word select.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      shift_fill[lane] <= select_flush && (4'(select_offset) + 4'(lane) >= 4'd7);
+    end
+  end
+
   logic [3:0][8:0] lane_symbol;
 
   // Four symbols from the offset, or the fixed symbol on every lane
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_symbol[lane] = shift_symbol;
-      if (shift_data) begin
+      if (shift_fill[lane]) begin
+        lane_symbol[lane] = STUFF;
+      end else if (shift_data) begin
         lane_symbol[lane] = '0;
         for (int offset = 0; offset < 7; offset++) begin
           if (shift_offset[offset]) begin

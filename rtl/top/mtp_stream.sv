@@ -16,6 +16,7 @@ module mtp_stream #(
   input  logic                         slot_new_table,
   input  logic                         slot_owned,
   output logic                         claim,
+  output logic                         flush,
   output logic [QUEUE_WORDS-1:0]       read_select,
   output logic [2:0]                   read_offset,
   output logic [QUEUE_WORDS-1:0][62:0] queue_words,
@@ -29,6 +30,10 @@ module mtp_stream #(
   localparam int RESERVE_BITS = $clog2(QUEUE_WORDS + 1);
   localparam int SYMBOL_BITS  = $clog2(7 * QUEUE_WORDS + 1);
   localparam int HIGH_WATER   = 128;
+
+  localparam logic [8:0] BS      = 9'h1BC;
+  localparam logic [8:0] STUFF   = 9'h1F7;
+  localparam logic [8:0] VB_LINE = 9'h000;
 
   localparam logic [RESERVE_BITS-1:0] RESERVE_FULL = RESERVE_BITS'(QUEUE_WORDS);
 
@@ -57,8 +62,10 @@ module mtp_stream #(
   assign buffer_ready    = rb_level > {7'd0, requests_unseen};
   assign request_next    = ((reserved < RESERVE_FULL) | pop) & buffer_ready;
 
-  // Data returns three cycles after the request
-  assign arrival = rb_rd_valid & request_age[3] & port_run;
+  // Data returns three cycles after the request. The write is not gated by
+  // port_run, because the count and the claim follow the registered clear
+  // and can still take a word in the cycle in which port_run falls.
+  assign arrival = rb_rd_valid & request_age[3];
 
   // Request pipeline
   always_ff @(posedge clk) begin
@@ -78,7 +85,7 @@ module mtp_stream #(
     if (rst) begin
       parity_error <= 1'b0;
     end else begin
-      assert ($isunknown(rst) || !(request_age[3] && port_run) || rb_rd_valid);
+      assert ($isunknown(rst) || !(request_age[3] && !clear) || rb_rd_valid);
       parity_error <= arrival & (^rb_rd_data);
     end
   end
@@ -104,6 +111,18 @@ module mtp_stream #(
       if (arrival && write_select[word]) begin
         queue_words[word] <= rb_rd_data[62:0];
       end
+    end
+  end
+
+  logic newest_end;
+
+  // Newest word ends a line, with its closing VB-ID or SF padding last
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      newest_end <= 1'b0;
+    end else if (arrival) begin
+      newest_end <= (rb_rd_data[62:54] == STUFF)
+                  | (rb_rd_data[62:54] == VB_LINE && rb_rd_data[53:45] == BS);
     end
   end
 
@@ -221,7 +240,18 @@ module mtp_stream #(
   // Claims and funnel position
   // ---------------------------------------------------------------------------
 
-  assign claim = slot_valid & slot_owned & (budget_left | high_water) & (symbols >= SYMBOL_BITS'(4));
+  logic few;
+  logic stocked;
+
+  // Fewer than four symbols are always the tail of the newest word. When
+  // that word ends a line they are sent padded with SF, and the next word
+  // starts on lane 0. No slot is claimed while clear is high, because the
+  // rate buffer may be in reset and the word counted for that cycle lost.
+  assign few     = symbols < SYMBOL_BITS'(4);
+  assign stocked = ~clear & (~few | (newest_end & (symbols != '0)));
+
+  assign claim = slot_valid & slot_owned & (budget_left | high_water) & stocked;
+  assign flush = claim & few;
   assign pop   = claim & (read_offset >= 3'd3);
 
   // A word is counted from the cycle in which its data returns, a cycle
@@ -233,8 +263,8 @@ module mtp_stream #(
     end else begin
       case ({request_age[2], claim})
         2'b10:   symbols <= symbols + SYMBOL_BITS'(7);
-        2'b01:   symbols <= symbols - SYMBOL_BITS'(4);
-        2'b11:   symbols <= symbols + SYMBOL_BITS'(3);
+        2'b01:   symbols <= few ? '0 : symbols - SYMBOL_BITS'(4);
+        2'b11:   symbols <= few ? SYMBOL_BITS'(7) : symbols + SYMBOL_BITS'(3);
         default: symbols <= symbols;
       endcase
     end
@@ -245,7 +275,11 @@ module mtp_stream #(
     if (clear) begin
       read_offset <= '0;
     end else if (claim) begin
-      read_offset <= pop ? read_offset - 3'd3 : read_offset + 3'd4;
+      if (pop) begin
+        read_offset <= few ? 3'd0 : read_offset - 3'd3;
+      end else begin
+        read_offset <= read_offset + 3'd4;
+      end
     end
   end
 
