@@ -127,7 +127,7 @@ views        = $($(1)_LEFS) $($(1)_LIBS_SS)
 layout_files = $($(1)_CONFIG) $($(1)_LAYOUT_FILES) $($(1)_HOOKS) $(LAYOUT_HOOKS) $(PNR_COMMAND_FILES) \
                $(call sdc_files,$(1)) $(call views,$(1))
 level_lefs   = $(TECH_LEF) $(CELL_LEFS) $($(1)_LEFS)
-LAYOUT_HOOKS = flow/scan_trace.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/export_stage.tcl \
+LAYOUT_HOOKS = flow/scan_trace.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/port_buffers.tcl flow/export_stage.tcl \
                flow/wire_rc.tcl
 clock_files  = $($(1)_CLOCK_FILES) $($(1)_HOOKS) $(CLOCK_HOOKS) $(PNR_COMMAND_FILES) $(call sdc_files,$(1)) \
                $(call views,$(1))

@@ -68,8 +68,8 @@ export PLACE_DENSITY = 0.68
 # ---------------------------------------------------------------------------
 # Spare groups go in after global placement, so that the legalizer, the
 # tree builder and the scan restitch see them (design specification,
-# section 8).
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+# section 8). The same step buffers the ports that port buffering left out.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hdmi_port/post_global_place.tcl
 export SPARE_PLAN            = $(FLOW_DIR)/hdmi_port/spares.tcl
 
 # ---------------------------------------------------------------------------
