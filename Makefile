@@ -461,6 +461,10 @@ bench-table-irq: FORCE
 
 .PHONY: bench-counters bench-table-irq
 
+# Tests of the RTL mends with their failing cases, and the throughput
+# figure against a slowed packer
+include tests/mends.mk tests/throughput.mk
+
 # ---------------------------------------------------------------------------
 # Scan shift simulation through every chain of a routed level
 # ---------------------------------------------------------------------------
@@ -546,7 +550,8 @@ test-flat:
 # then the top, and then the project's own checks. The runs are recorded,
 # unless SIGNOFF_RELEASE is set. A failing run or check does not stop the
 # rest, and the target fails at the end if any failed.
-OWN_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck bench-counters bench-table-irq \
+OWN_CHECKS ?= xcheck-hdmi_port xcheck-secunda_mst test-xcheck bench-counters bench-table-irq bench-mends \
+              test-mends test-throughput \
               scan-hdmi_port scan-secunda_mst test-scan flat-timing clock-table shares test-flat \
               test-handoff-hdmi_port test-handoff-secunda_mst
 
@@ -593,7 +598,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION  ?= lock,design,bench,mutants,coverage
 
-ci: ci-function bench-counters bench-table-irq xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early \
+ci: ci-function bench-counters bench-table-irq bench-mends test-mends test-throughput xcheck-hdmi_port xcheck-secunda_mst test-xcheck ci-flow ci-early \
     scan-hdmi_port test-scan flat-hdmi_port
 
 ci-function:

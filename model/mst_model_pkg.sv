@@ -296,19 +296,63 @@ package mst_model_pkg;
     // Slot matching
     // -------------------------------------------------------------------------
 
-    // One slot against the chunk grid, without reporting
+    // End of the padded line that holds the position, or -1 while that line
+    // is still open
+    function longint line_end(longint position);
+      int index = line_at(position);
+      if (index < 0 || !lines[index].complete)
+        return -1;
+      return lines[index].first + padded_length(lines[index].length);
+    endfunction
+
+    // Fewer than four symbols from the position to a line end, all SF
+    function bit tail_is_stuff(longint position);
+      longint finish = line_end(position);
+      if (position < base || finish < 0 || finish - position >= LANES)
+        return 1'b0;
+      for (longint p = position; p < finish; p++)
+        if (padded[p - base] != SYMBOL_SF)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // The last one to three symbols of a line on the first lanes, SF on the
+    // others. Returns the line end, where the next data slot starts, or -1.
+    function longint flush_end(longint position, slot_t slot);
+      longint finish = line_end(position);
+      if (position < base || finish < 0 || finish - position >= LANES)
+        return -1;
+      for (int l = 0; l < LANES; l++)
+        if (slot[l] != ((position + l < finish) ? padded[position - base + l] : SYMBOL_SF))
+          return -1;
+      return finish;
+    endfunction
+
+    // One slot against the chunk grid, without reporting. An all-SF slot can
+    // be a data slot of SF padding, so it arms the flag while the chunk, or
+    // the tail up to the line end, is all SF, and the next data slot may go
+    // on past that padding.
     function bit step(inout longint position, inout bit stuff_flag, input slot_t slot);
+      longint finish;
       if (slot == same_symbol(SYMBOL_SF)) begin
-        if (chunk_is_stuff(position))
+        if (chunk_is_stuff(position) || tail_is_stuff(position))
           stuff_flag = 1'b1;
         return 1'b1;
       end
       if (chunk_is_stuff(position) && stuff_flag)
         position += LANES;
+      if (!(chunk_known(position) && chunk(position) == slot) && flush_end(position, slot) < 0
+          && stuff_flag && tail_is_stuff(position))
+        position = line_end(position);
       stuff_flag = 1'b0;
-      if (!chunk_known(position) || chunk(position) != slot)
+      if (chunk_known(position) && chunk(position) == slot) begin
+        position += LANES;
+        return 1'b1;
+      end
+      finish = flush_end(position, slot);
+      if (finish < 0)
         return 1'b0;
-      position += LANES;
+      position = finish;
       return 1'b1;
     endfunction
 
@@ -612,16 +656,25 @@ package mst_model_pkg;
       return produced() - next;
     endfunction
 
+    // SF padding that an all-SF slot may have carried counts as sent
     function longint residual_low();
-      return produced() - next - ((stuff_seen && chunk_is_stuff(next)) ? LANES : 0);
+      longint position = next;
+      if (stuff_seen && chunk_is_stuff(position))
+        position += LANES;
+      if (stuff_seen && tail_is_stuff(position))
+        position = line_end(position);
+      return produced() - position;
     endfunction
 
-    // With a nonzero rate the stream drains to fewer than four symbols
+    // With a nonzero rate the stream drains completely once its last line
+    // has ended, because the last symbols of a line go out padded with SF.
+    // A line still open can keep up to three symbols back.
     function void check_drained(string context_text);
+      int allowed = (line_open ? LANES - 1 : 0);
       resolve(1'b1);
       if (state != STREAM_STRICT)
         mismatch($sformatf("stream %0d: %s: never started (%s)", port, context_text, state.name()));
-      else if (residual_low() > LANES - 1)
+      else if (residual_low() > allowed)
         mismatch($sformatf("stream %0d: %s: %0d to %0d symbols never sent", port, context_text,
                            residual_low(), residual_high()));
     endfunction

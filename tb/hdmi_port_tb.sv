@@ -325,6 +325,17 @@ module hdmi_port_tb;
       fail($sformatf("status_locked %b status_irq %b after ring reset", status_locked, status_irq));
   end
 
+  // status_locked held low while a test sets unlocked_required
+  bit unlocked_required = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (unlocked_required && status_locked !== 1'b0) begin
+      fail($sformatf("status_locked %b %0d ring cycles after ring reset, with the port not locked since its rx reset",
+                     status_locked, u_ring.edges_after_reset()));
+      unlocked_required = 1'b0;
+    end
+  end
+
   // ===========================================================================
   // Write port and credit queue
   // ===========================================================================
@@ -1352,6 +1363,63 @@ module hdmi_port_tb;
       drain_stream();
     endtask
 
+    // Every reset taken while rx_clk is stopped, then the clock back
+    task test_reset_stopped_clock();
+      VideoFormat  video = new();
+      logic [3:0]  answer;
+      logic [31:0] data;
+      int          fall_cycles;
+      start_source(video, 121);
+      initial_reset();
+      wait_locked();
+      take_irq(5'b00010, 5'b11101);
+      wait_frames(1);
+
+      // Unplugged in the front porch
+      stop_rx_clock(fall_cycles);
+      ring_cycles(10);
+      check_port_node(32'h1, 32'h5, 32'h0);
+      take_irq(5'b00101, 5'b11010);
+
+      // rx, core and ring reset together for 40 ring cycles, rx_clk still stopped
+      @(negedge ring_clk);
+      assert_rx_reset();
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      ring_cycles(40);
+      @(negedge ring_clk);
+      release_rx_reset();
+      ring_rst_n = 1'b1;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+
+      // No lock while the rx side is still in reset
+      unlocked_required = 1'b1;
+      ring_cycles(20);
+      read_port(PORT_STATUS, answer, data);
+      if (answer != RING_DATA || data[0] !== 1'b0 || data[2] !== 1'b0)
+        fail($sformatf("STATUS after the resets with rx_clk stopped answered %0h %02h, expected bits 0 and 2 clear",
+                       answer, data));
+
+      // The clock monitor times out again and reports the stop alone
+      while (u_ring.edges_after_reset() < 300)
+        @(posedge ring_clk);
+      check_port_node(32'h0, 32'h4, 32'h0);
+      take_irq(5'b00100, 5'b11011);
+
+      // The rx side leaves reset two edges after the clock returns and then needs four hit cycles to lock
+      rx_running = 1'b1;
+      rx_cycles(4);
+      unlocked_required = 1'b0;
+      wait_locked();
+      ring_cycles(10);
+      take_irq(5'b01010, 5'b10101);
+      check_port_node(32'h7, 32'h0, 32'h0);
+      wait_frames(2);
+      check_rx_registers();
+      drain_stream();
+    endtask
+
     // Shift mode, where every synchronized reset follows its port
     task test_shift_mode();
       VideoFormat  video = new();
@@ -1584,6 +1652,7 @@ module hdmi_port_tb;
       "reset_ring":    bench.test_reset_ring();
       "ring_slow":     bench.test_ring_slow();
       "clock_stop":    bench.test_clock_stop();
+      "reset_stopped_clock": bench.test_reset_stopped_clock();
       "ring_protocol": bench.test_ring_protocol();
       "test_mode":     bench.test_shift_mode();
       default:         fail($sformatf("unknown test %s", test_name));

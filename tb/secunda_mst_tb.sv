@@ -83,9 +83,13 @@ module secunda_mst_tb;
     #(CORE_HIGH) core_clk = 1'b0;
   end
 
+  // The throughput window shortens both halves of link_clk
+  realtime link_low  = LINK_LOW;
+  realtime link_high = LINK_HIGH;
+
   initial forever begin
-    #(LINK_LOW)  link_clk = 1'b1;
-    #(LINK_HIGH) link_clk = 1'b0;
+    #(link_low)  link_clk = 1'b1;
+    #(link_high) link_clk = 1'b0;
   end
 
   initial forever begin
@@ -822,10 +826,83 @@ module secunda_mst_tb;
   endtask
 
   // ===========================================================================
+  // Throughput
+  // ===========================================================================
+
+  // Core cycle of each MTP header taken in the window, and the link words
+  // taken up to it
+  bit     throughput_open = 1'b0;
+  longint throughput_words = 0;
+  longint header_cycles [$];
+  longint header_words [$];
+
+  always @(negedge link_clk)
+    if (throughput_open) begin
+      throughput_words++;
+      if (word_slot(dp_data, 0) == same_symbol(SYMBOL_HEADER)) begin
+        header_cycles.push_back(core_cycles);
+        header_words.push_back(throughput_words);
+      end
+    end
+
+  // The link runs at twice its rate and takes words faster than the packer
+  // can write them, so the output FIFO has room in every core cycle of the
+  // window and each header leaves a few cycles after its slot is counted. A
+  // packer that waits while it has room spaces the headers by more than 64
+  // core cycles. Each MTP must hold an idle word, or the link was not the
+  // faster side. The window ends before the workload's video starts.
+  task automatic measure_throughput();
+    localparam int SKIPPED = 2;
+    localparam int MTPS    = 16;
+    realtime limit = $realtime + 500.0 + 4.0 * (SKIPPED + MTPS) * MTP_NS;
+    int      last;
+    longint  cycles;
+    int      busy;
+
+    link_taking = 1'b0;
+    link_low    = LINK_LOW / 2.0;
+    link_high   = LINK_HIGH / 2.0;
+    header_cycles.delete();
+    header_words.delete();
+    throughput_words = 0;
+    throughput_open  = 1'b1;
+    set_enables(8'h00, 1'b1);
+    while (header_cycles.size() <= SKIPPED + MTPS && $realtime < limit)
+      @(negedge link_clk);
+    throughput_open = 1'b0;
+
+    last = header_cycles.size() - 1;
+    if (last < SKIPPED + MTPS)
+      mismatch($sformatf("%0d MTP headers in the throughput window, expected %0d", last + 1,
+                         SKIPPED + MTPS + 1));
+    if (last > SKIPPED) begin
+      cycles = header_cycles[last] - header_cycles[SKIPPED];
+      // Rounded up, so that a single lost cycle shows
+      $display("FIGURE mtp_cycles %0d", (cycles + (last - SKIPPED) - 1) / (last - SKIPPED));
+      $display("throughput: %0d core cycles and %0d link words over %0d MTPs", cycles,
+               header_words[last] - header_words[SKIPPED], last - SKIPPED);
+      busy = 0;
+      for (int k = SKIPPED; k < last; k++)
+        if (header_words[k + 1] - header_words[k] <= WORDS_PER_MTP)
+          busy++;
+      if (busy > 0)
+        mismatch($sformatf("%0d of %0d MTPs in the throughput window without an idle link word", busy,
+                           last - SKIPPED));
+    end
+
+    // The core reset of the next power-up clears the underflows
+    link_enabled = 1'b0;
+    link.core_reset();
+    link_low  = LINK_LOW;
+    link_high = LINK_HIGH;
+  endtask
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
 
-  // Sustained traffic on six ports, all clocks at their exact periods
+  // Sustained traffic on six ports, all clocks at their exact periods after
+  // the throughput window
   task automatic run_workload();
     int          counts [8] = '{default: 0};
     int          h_active [6] = '{32, 20, 26, 24, 30, 16};
@@ -835,7 +912,6 @@ module secunda_mst_tb;
     logic [31:0] cycles_after;
     longint      mtp_delta;
     longint      cycle_delta;
-    int          figure;
 
     for (int n = 0; n < 6; n++) begin
       start_source(n, short_format(h_active[n], 150, 110), 6000.0);
@@ -845,6 +921,8 @@ module secunda_mst_tb;
       start_source(n, short_format(20, 150, 110), 6000.0);
       source[n].stop_video();
     end
+    power_up();
+    measure_throughput();
     power_up();
 
     build_table(counts);
@@ -864,7 +942,7 @@ module secunda_mst_tb;
     for (int n = 0; n < 6; n++)
       check_rate(n);
 
-    // Throughput window
+    // Counter window
     reg_value(0, REG_MTP_COUNT, mtp_before);
     reg_value(0, REG_ADV_CYCLES, cycles_before);
     settle(130 * MTP_NS);
@@ -873,11 +951,9 @@ module secunda_mst_tb;
     mtp_delta   = mtp_after - mtp_before;
     cycle_delta = cycles_after - cycles_before;
     if (mtp_delta < 100)
-      mismatch($sformatf("only %0d MTPs in the throughput window", mtp_delta));
+      mismatch($sformatf("only %0d MTPs in the counter window", mtp_delta));
     else begin
-      figure = int'((cycle_delta + mtp_delta / 2) / mtp_delta);
-      $display("FIGURE mtp_cycles %0d", figure);
-      $display("throughput: %0d advance cycles over %0d MTPs", cycle_delta, mtp_delta);
+      $display("counters: %0d advance cycles over %0d MTPs", cycle_delta, mtp_delta);
       if (cycle_delta < 31 * mtp_delta || cycle_delta > 65 * mtp_delta)
         mismatch($sformatf("%0d advance cycles for %0d MTPs", cycle_delta, mtp_delta));
     end
@@ -1287,6 +1363,18 @@ module secunda_mst_tb;
       $display("irq rose %0d link words after the fourth ACT header", taken);
   endtask
 
+  // Every domain reset, no port clocked and the link model closed, so that
+  // a second test can follow in the same run
+  task automatic close_run();
+    rx_running    = '0;
+    port_enabled  = '0;
+    link_enabled  = 1'b0;
+    stall_percent = 0;
+    for (int n = 0; n < 8; n++)
+      status_event(n, 300.0);
+    link.core_reset();
+  endtask
+
   // IRQ_STATUS[11] and its enable, with irq showing when the bit rises
   task automatic run_table_irq();
     int          counts [8] = '{default: 0};
@@ -1295,13 +1383,7 @@ module secunda_mst_tb;
     longint      loads;
     longint      sequences;
 
-    // Every domain reset, no port clocked and the link model closed
-    rx_running   = '0;
-    port_enabled = '0;
-    link_enabled = 1'b0;
-    for (int n = 0; n < 8; n++)
-      status_event(n, 300.0);
-    link.core_reset();
+    close_run();
     power_up();
     expect_reg(0, TOP_ID, TOP_ID_VALUE);
 
@@ -1621,13 +1703,16 @@ module secunda_mst_tb;
     drain_and_check(8'h0C, 8'h00, 3000.0);
   endtask
 
-  // A port stopped with one, two and three symbols left in its last word
+  // A port stopped with one, two and three SF symbols after its last whole
+  // chunk. The port's last slot sends them padded with SF, so nothing is
+  // left behind, but that slot looks like a stuff slot on the link.
   task automatic run_leftover();
     int counts [8] = '{default: 0};
     bit seen [4] = '{default: 1'b0};
     int wait_lines [6] = '{1, 2, 3, 5, 6, 7};
 
-    // 3 x 9 + 3 symbols fill five words, so the leftover is 3 x lines mod 4
+    // 3 x 9 + 3 symbols fill five words, so while the chunk grid runs on
+    // from the enable the last chunk holds 3 x lines mod 4 symbols
     start_source(4, short_format(9, 600, 580), 4000.0);
     start_source(5, short_format(28, 600, 580), 4000.0);
     stall_percent = 20;
@@ -1652,8 +1737,8 @@ module secunda_mst_tb;
       source[4].stop_video();
       settle(1200.0);
       link.streams[4].check_drained("before the port is disabled");
-      left = link.streams[4].residual_low();
-      $display("port 4 disabled with %0d symbols left in its last word", left);
+      left = link.streams[4].residual_high() % LANES;
+      $display("port 4 disabled with %0d SF symbols after its last whole chunk", left);
       if (left >= 0 && left < 4)
         seen[left] = 1'b1;
       set_enables(8'h20, 1'b1);
@@ -1664,7 +1749,7 @@ module secunda_mst_tb;
       set_enables(8'h30, 1'b1);
     end
     if (!(seen[1] && seen[2] && seen[3]))
-      mismatch($sformatf("leftovers seen: 1 %0d, 2 %0d, 3 %0d", seen[1], seen[2], seen[3]));
+      mismatch($sformatf("last slots seen: 1 %0d, 2 %0d, 3 %0d", seen[1], seen[2], seen[3]));
     settle(1500.0);
     drain_and_check(8'h30, 8'h00, 2000.0);
   endtask
@@ -2006,6 +2091,332 @@ module secunda_mst_tb;
   endtask
 
   // ===========================================================================
+  // Stream watch
+  // ===========================================================================
+
+  // One port's stream is checked slot by slot with the link model's chunk
+  // rule, which takes a data slot padded with SF only at a line end. The
+  // runs that use this watch stop feeding the link model after power-up,
+  // and the ACT sequence and table loads are followed here instead.
+  typedef enum int {WATCH_OFF, WATCH_START, WATCH_STRICT, WATCH_LOST} watch_state_e;
+
+  int           watch_port         = -1;
+  watch_state_e watch_state        = WATCH_OFF;
+  bit           watch_framed       = 1'b0;
+  int           watch_index        = 0;
+  int           watch_act_step     = 0;
+  bit           watch_switch       = 1'b0;
+  logic [3:0]   watch_table [64]   = '{default: 4'h0};
+  longint       watch_loads        = 0;
+  longint       watch_next         = 0;
+  bit           watch_stuff        = 1'b0;
+  longint       watch_origin       = 0;
+  realtime      watch_after        = 0.0;
+  bit           watch_restart      = 1'b0;
+  longint       watch_starts       = 0;
+  longint       watch_data         = 0;
+  int           watch_overdue_line = -1;
+  logic [71:0]  watch_word;
+  bit           watch_word_valid   = 1'b0;
+
+  // The word seen at one falling edge is taken at the rising edge after it
+  // when dp_ready was 1 there
+  always @(negedge link_clk) begin
+    if (watch_word_valid && dp_ready === 1'b1)
+      watch_take(watch_word);
+    watch_word       = dp_data;
+    watch_word_valid = watch_port >= 0;
+  end
+
+  function automatic void watch_take(logic [71:0] word);
+    if ($isunknown(word)) begin
+      mismatch($sformatf("link word %018h has unknown bits", word));
+      return;
+    end
+    if (!watch_framed) begin
+      if (!is_header_word(word))
+        return;
+      watch_framed = 1'b1;
+      watch_index  = 0;
+    end
+    for (int half = 0; half < 2; half++) begin
+      int    index = 2 * watch_index + half;
+      slot_t slot  = word_slot(word, half);
+      if (index == 0)
+        watch_header(slot[0]);
+      else if (watch_table[index][3] && watch_table[index][2:0] == 3'(watch_port))
+        watch_slot(slot);
+    end
+    watch_index = (watch_index + 1) % WORDS_PER_MTP;
+  endfunction
+
+  // The table written by the bench governs the MTP after the fourth ACT header
+  function automatic void watch_header(logic [8:0] symbol);
+    if (watch_switch) begin
+      watch_table  = table_entries;
+      watch_switch = 1'b0;
+      watch_loads++;
+    end
+    if (symbol == ACT_SEQUENCE[watch_act_step]) begin
+      watch_act_step++;
+      if (watch_act_step == 4) begin
+        watch_act_step = 0;
+        watch_switch   = 1'b1;
+      end
+    end else begin
+      watch_act_step = 0;
+    end
+  endfunction
+
+  function automatic logic [8:0] watch_expected(longint position);
+    StreamCheck stream = link.streams[watch_port];
+    return stream.padded[position - stream.base];
+  endfunction
+
+  // Lane of the first difference from the expected stream, or LANES, with
+  // SF removed on both sides. Only the mismatch report uses it.
+  function automatic int watch_follow(slot_t slot, inout longint position);
+    StreamCheck stream = link.streams[watch_port];
+    for (int l = 0; l < LANES; l++) begin
+      if (slot[l] == SYMBOL_SF)
+        continue;
+      while (position < stream.produced() && watch_expected(position) == SYMBOL_SF)
+        position++;
+      if (position >= stream.produced() || watch_expected(position) != slot[l])
+        return l;
+      position++;
+    end
+    return LANES;
+  endfunction
+
+  // A restart puts the first symbol of one of the next lines on lane 0
+  function automatic bit watch_line_start(slot_t slot);
+    StreamCheck stream = link.streams[watch_port];
+    int         tried = 0;
+    foreach (stream.lines[i]) begin
+      longint position = stream.lines[i].first;
+      bit     stuff = 1'b0;
+      if (stream.lines[i].begun < watch_after)
+        continue;
+      if (tried == 3)
+        break;
+      tried++;
+      if (slot[0] == watch_expected(position) && stream.step(position, stuff, slot)) begin
+        watch_next    = position;
+        watch_stuff   = 1'b0;
+        watch_origin  = stream.lines[i].first;
+        watch_state   = WATCH_STRICT;
+        watch_restart = 1'b0;
+        watch_starts++;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string watch_place(longint position);
+    StreamCheck stream = link.streams[watch_port];
+    int         index;
+    while (position < stream.produced() && watch_expected(position) == SYMBOL_SF)
+      position++;
+    if (position >= stream.produced())
+      return "nothing produced yet";
+    index = stream.line_at(position);
+    if (index < 0)
+      return $sformatf("%03h", watch_expected(position));
+    return $sformatf("%03h (line %0d, symbol %0d)", watch_expected(position), stream.lines[index].number,
+                     position - stream.lines[index].first);
+  endfunction
+
+  function automatic void watch_slot(slot_t slot);
+    StreamCheck stream = link.streams[watch_port];
+    longint     position = watch_next;
+    bit         stuff = watch_stuff;
+    int         lane;
+
+    // An all-SF slot may carry the SF padding of a line
+    if (slot == same_symbol(SYMBOL_SF)) begin
+      if (watch_state == WATCH_STRICT)
+        void'(stream.step(watch_next, watch_stuff, slot));
+      return;
+    end
+
+    watch_data++;
+    case (watch_state)
+      WATCH_OFF:
+        mismatch($sformatf("stream %0d: data slot %s before the port was enabled", watch_port, slot_text(slot)));
+      WATCH_STRICT: begin
+        if (stream.step(position, stuff, slot)) begin
+          watch_next  = position;
+          watch_stuff = stuff;
+        end else if (!(watch_restart && watch_line_start(slot))) begin
+          position = watch_next;
+          lane = watch_follow(slot, position);
+          if (lane == LANES)
+            mismatch($sformatf("stream %0d: data slot %s pads with SF before the end of a line, expected %s",
+                               watch_port, slot_text(slot), watch_place(watch_next)));
+          else
+            mismatch($sformatf("stream %0d: data slot %s, lane %0d breaks the order, expected %s%s", watch_port,
+                               slot_text(slot), lane, watch_place(position),
+                               watch_restart ? " or a line start on lane 0" : ""));
+          watch_state = WATCH_LOST;
+        end
+      end
+      default: begin
+        if (!watch_line_start(slot) && watch_state == WATCH_START) begin
+          mismatch($sformatf("stream %0d: first data slot %s after PORT_EN was set is no line start on lane 0",
+                             watch_port, slot_text(slot)));
+          watch_state = WATCH_LOST;
+        end
+      end
+    endcase
+  endfunction
+
+  // Before the write that sets the port's PORT_EN bit
+  function automatic void watch_enable();
+    watch_after   = $realtime;
+    watch_restart = 1'b1;
+    if (watch_state == WATCH_OFF)
+      watch_state = WATCH_START;
+  endfunction
+
+  task automatic watch_wait_loaded(longint loads_before);
+    realtime limit = $realtime + 20.0 * MTP_NS;
+    while (watch_loads == loads_before && $realtime < limit)
+      #(MTP_NS);
+    if (watch_loads == loads_before)
+      mismatch("no ACT sequence and table switch on the link");
+    expect_reg(0, REG_ALLOC_TRIGGER, 32'h0);
+  endtask
+
+  task automatic watch_wait_start(longint starts_before, realtime limit_ns);
+    realtime limit = $realtime + limit_ns;
+    while (watch_starts == starts_before && $realtime < limit)
+      @(negedge link_clk);
+    if (watch_starts == starts_before)
+      mismatch($sformatf("stream %0d: no line start within %0.0f ns of setting PORT_EN", watch_port, limit_ns));
+  endtask
+
+  // Every line that ended at the input more than bound_ns ago must have been
+  // sent up to its closing BS and VB-ID. Each late line is reported once.
+  function automatic void watch_overdue(realtime bound_ns);
+    StreamCheck stream = link.streams[watch_port];
+    if (watch_state != WATCH_STRICT)
+      return;
+    foreach (stream.lines[i]) begin
+      longint finish = stream.lines[i].first + stream.lines[i].length;
+      if (!stream.lines[i].complete || stream.lines[i].ended + bound_ns > $realtime)
+        break;
+      if (stream.lines[i].first < watch_origin || stream.lines[i].number <= watch_overdue_line)
+        continue;
+      if (finish > watch_next) begin
+        longint unsent = finish - watch_next;
+        for (longint p = watch_next; p < finish; p++)
+          if (watch_expected(p) == SYMBOL_SF)
+            unsent--;
+        mismatch($sformatf("stream %0d: line %0d ended at the input at %0.1f ns, and %0.0f ns later its last %0d symbols, up to its closing BS and VB-ID, are still unsent",
+                           watch_port, stream.lines[i].number, stream.lines[i].ended, $realtime - stream.lines[i].ended,
+                           unsent));
+        watch_overdue_line = stream.lines[i].number;
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Runs on the stream watch
+  // ===========================================================================
+
+  // The port's PORT_EN cleared 40 times while its stream is read, then set
+  // again 0 to 400 ns later. The moment moves across the line, whose active
+  // part is nine tenths of it, so most closes meet a stream being read.
+  task automatic run_close_during_read(int port);
+    int      counts [8] = '{default: 0};
+    realtime line_ns = 400 / 2 * RX_PERIOD;
+    realtime begun = $realtime;
+    realtime start_limit;
+    longint  starts;
+
+    start_source(port, make_format(400, 364, 8, 12, 120, 110, 2, 2), 6000.0);
+    power_up();
+    link_taking = 1'b0;
+    watch_port  = port;
+
+    counts[port] = 50;
+    build_table(counts);
+    write_table();
+    set_override(port, 50 * 4096);
+    watch_enable();
+    set_enables(8'h01 << port, 1'b1);
+    trigger_table();
+    watch_wait_loaded(0);
+
+    // A restart can wait through the vertical blank
+    start_limit = (120 - 110 + 2) * line_ns;
+    watch_wait_start(0, begun + 6000.0 + 2 * line_ns - $realtime);
+    for (int trial = 0; trial < 40; trial++) begin
+      settle((trial * 137) % 701);
+      set_enables(8'h00, 1'b1);
+      settle((trial * 59) % 401);
+      starts = watch_starts;
+      watch_enable();
+      set_enables(8'h01 << port, 1'b1);
+      watch_wait_start(starts, start_limit);
+    end
+
+    // The last line leaves up to its closing VB-ID, and only SF stays behind
+    settle(2 * line_ns);
+    source[port].stop_video();
+    settle(3000.0);
+    if (watch_state == WATCH_STRICT) begin
+      longint unsent = 0;
+      for (longint p = watch_next; p < link.streams[port].produced(); p++)
+        if (watch_expected(p) != SYMBOL_SF)
+          unsent++;
+      if (unsent > 0)
+        mismatch($sformatf("stream %0d: %0d symbols never sent after the source stopped", port, unsent));
+    end
+    $display("stream %0d: %0d data slots, %0d line starts", port, watch_data, watch_starts);
+  endtask
+
+  // Lines of 27 pixels fill 12 words each, so the first line's frame BS and
+  // VB-ID leave every frame with 3 symbols over a multiple of four. The port
+  // drains far faster than it fills, so each line's closing BS and VB-ID
+  // must leave soon after the line ends. The 2 us bound is 25 MTPs (79 ns
+  // each) for a stream that gets 10 data slots in every MTP, which leaves
+  // ample room for the port's pipeline and the 16-word output FIFO.
+  task automatic run_frame_end_delay(int port);
+    int      counts [8] = '{default: 0};
+    realtime video = $realtime + 5000.0;
+    realtime frame_ns = 33 * 120 / 2 * RX_PERIOD;
+
+    start_source(port, short_format(27, 33, 3), video - $realtime);
+    power_up();
+    link_taking = 1'b0;
+    watch_port  = port;
+
+    counts[port] = 10;
+    build_table(counts);
+    write_table();
+    set_override(port, 10 * 4096);
+    watch_enable();
+    set_enables(8'h01 << port, 1'b1);
+    trigger_table();
+    watch_wait_loaded(0);
+
+    // Most frames end with one to three symbols over a whole slot
+    while ($realtime < video + 5 * frame_ns) begin
+      settle(100.0);
+      watch_overdue(2000.0);
+    end
+    source[port].stop_video();
+    settle(2500.0);
+    watch_overdue(2000.0);
+    if (watch_starts != 1)
+      mismatch($sformatf("stream %0d: %0d line starts after the enable, expected 1", port, watch_starts));
+    $display("stream %0d: %0d data slots", port, watch_data);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -2033,20 +2444,32 @@ module secunda_mst_tb;
       "long_lines":    run_long_lines();
       "frame_4k60":    run_frame_4k60();
       "two_4k50":      run_two_4k50();
-      "port_restart":  run_port_restart();
       // The design's bench may have twelve runs at most, so the table
-      // interrupt test shares the run of config_closed
+      // interrupt test and the two stream watch runs share runs of others.
+      // There the watch follows port 5, a stream that the standalone runs
+      // leave out.
+      "port_restart": begin
+        run_port_restart();
+        close_run();
+        run_close_during_read(5);
+      end
       "config_closed": begin
         run_config_closed();
         run_table_irq();
       end
       "table_irq":     run_table_irq();
       "resets":        run_resets();
-      "leftover":      run_leftover();
+      "leftover": begin
+        run_leftover();
+        close_run();
+        run_frame_end_delay(5);
+      end
       "rate_buffers":  run_rate_buffers();
       "rate_windows":  run_rate_windows();
       "high_water":    run_high_water();
       "region_timing": run_region_timing();
+      "close_during_read": run_close_during_read(0);
+      "frame_end_delay":   run_frame_end_delay(0);
       default:         mismatch($sformatf("unknown test %s", test_name));
     endcase
 
