@@ -19,9 +19,11 @@ of the Secunda-MST interface specification gives both revisions. The
 partition, the ports, every other register and the MTP output do not
 change.
 
-The base stays as it is. Its RTL, tests and scripts are unchanged, and
-``make`` still builds its routed database bit for bit. The change is kept
-in ``eco/eco1/``, which holds the items listed below.
+The make rules of this ECO are those of commit 94661c7 (release 1.4), where
+they still run. From release 1.5 on, its change is part of the top's RTL and
+is laid out by the whole flow, and ``eco/`` is no longer built.
+
+The change is kept in ``eco/eco1/``, which holds the items listed below.
 
 =================  ==================================================================
 File               Content

@@ -21,6 +21,10 @@ give the registers of all three revisions. The partition, the ports, every
 other register bit, the error counters of revision 2 and the MTP output do
 not change.
 
+The make rules of this ECO are those of commit 94661c7 (release 1.4), where
+they still run. From release 1.5 on, its change is part of the top's RTL and
+is laid out by the whole flow, and ``eco/`` is no longer built.
+
 The change is kept in ``eco/eco2/``, which holds the items listed below.
 
 =================  ==================================================================

@@ -65,9 +65,11 @@ ring_rst_n      ring_clk    ring nodes and the ring side of every bridge
 ==============  ==========  ===============================================
 
 A reset of one domain alone empties every FIFO that crosses from or into that
-domain, by the handshake of section 7.4. While either side of a FIFO is in
-reset or in the handshake, the FIFO reads as both full and empty, so no entry
-is written or read. The state in other domains is kept.
+domain, by the handshake of section 7.4. From the first clock edge of
+either side's reset until the handshake has ended, the FIFO reads as both
+full and empty, so no entry is written or read. No reset enters a write or
+read enable, so an entry written or read at that first edge is whole. The
+state in other domains is kept.
 
 In ``shift`` mode (``test_mode`` = 1) every synchronized reset follows its
 port directly.
@@ -378,9 +380,12 @@ part of acc_s + r_s. While the stream holds more than 128 symbols (the
 high-water mark, counting its rate buffer and the packer's queue), every
 allocated slot is a data slot. The mark is judged once for each slot pair,
 on what the stream holds when the pair is counted, less the symbols that
-earlier pairs take. A data slot is sent as a stuff slot while fewer than four of the stream's
-symbols are in the packer's queue, which holds words read from the rate
-buffer at least three cycles earlier.
+earlier pairs take. A data slot is sent as a stuff slot while fewer than
+four of the stream's symbols are in the packer's queue, which holds words
+read from the rate buffer at least three cycles earlier, unless the last of
+them is the closing VB-ID or SF padding of a line. Those symbols are then
+sent on the first lanes of the data slot, SF fills the other lanes, and the
+stream's next symbol goes on lane 0 of its next data slot.
 
 r_s is ``RATE_OVERRIDE`` when its enable is set, else the measured rate of
 section 6.4 while it is valid, else 0. acc_s is cleared while port s is not
@@ -645,9 +650,13 @@ Addr     Name          Acc   Reset        Bits
 
 ``status_irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE. rx_clk counts as
 stopped when no rx_clk edge has been seen for 256 ring_clk cycles, and
-``status_locked`` is then 0. After rx reset ``status_locked`` is 0 until the
-port locks again. After ring reset rx_clk counts as running, so bits 2 and 3
-are set only by a later stop or return.
+``status_locked`` is then 0. From the assertion of ``rx_rst_n``,
+``status_locked`` and STATUS bits 0 and 2 read 0 within three ring_clk
+cycles and stay 0 until the port locks again, whether or not rx_clk runs.
+rx_clk edges are not counted while the rx reset is in effect, so an rx reset
+held for 256 ring_clk cycles or more reports rx_clk as stopped. After ring
+reset rx_clk counts as running, so bits 2 and 3 are set only by a later stop
+or return.
 
 9.4 Port rx registers, rx_clk, through the port node
 ----------------------------------------------------

@@ -187,8 +187,16 @@ bound under stalls.
 
 One MTP takes 64 slot cycles, so the packer can offer 1,062.5 Mslots/s. The
 link drains two slots a link_clk cycle, 810 Mslots/s, so the packer waits
-about 24% of the time. The throughput figure counts core cycles per MTP only
-in cycles in which the slot counter advanced, and its goal is 64.
+about 24% of the time at the specified clocks, and the packer's own pace
+cannot be seen at the ports. The throughput figure is therefore measured in
+a window at the start of the workload run, in which the testbench runs
+link_clk at twice its rate with no port enabled and an empty table. The link
+then takes words faster than the packer writes them, so the output FIFO has
+room in every core cycle of the window, and every MTP of the window must hold
+an idle link word to show it. The figure is the number of core_clk cycles
+between the third and the nineteenth MTP header taken at ``dp_data``, divided
+by 16 and rounded up. A packer that waits while the FIFO has room spaces its
+headers further apart and raises the figure above its goal of 64.
 
 4.5 Rate buffer, high-water mark and allocation
 -----------------------------------------------
@@ -218,8 +226,10 @@ not fit, since each needs 8 slots by its line average.
 
 Below the high-water mark the stream is drained at its measured rate, the
 line average from section 4.6, and a data slot whose stream holds fewer than
-four symbols is sent as stuff. The buffer therefore empties in blanking and
-refills to the mark in the next line.
+four symbols is sent as stuff, unless those symbols end a line. They are
+then sent padded with SF, so the end of a line does not wait in the packer
+for the next line. The buffer therefore empties in blanking and refills to
+the mark in the next line.
 
 4.6 Payload calculator
 ----------------------
