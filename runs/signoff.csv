@@ -1,32 +1,32 @@
 name,figure,value
 hdmi_port,bench_cycles,77061
-hdmi_port,cell_area_um2,2777.18
+hdmi_port,cell_area_um2,2781.4
 hdmi_port,core_area_um2,4372.25
 hdmi_port,die_area_um2,4678.08
-hdmi_port,excepted_endpoints,10198
+hdmi_port,excepted_endpoints,4818
 hdmi_port,exceptions,12
-hdmi_port,hold_slack_ns,0.013545
+hdmi_port,hold_slack_ns,0.012253
 hdmi_port,max_delays_ns,17.774
 hdmi_port,period_ns,0.941
-hdmi_port,power_mw,2.87166
-hdmi_port,setup_slack_ns,0.297024
-hdmi_port,synth_cells,15999
-hdmi_port,timed_endpoints,15129
-hdmi_port,wire_length_um,75569.3
+hdmi_port,power_mw,2.86563
+hdmi_port,setup_slack_ns,0.29135
+hdmi_port,synth_cells,16124
+hdmi_port,timed_endpoints,15135
+hdmi_port,wire_length_um,75572.3
 secunda_mst,bench_mtp_cycles,64
-secunda_mst,cell_area_um2,7341.42
+secunda_mst,cell_area_um2,7396.38
 secunda_mst,core_area_um2,134802
 secunda_mst,die_area_um2,136452
-secunda_mst,excepted_endpoints,2316
+secunda_mst,excepted_endpoints,2160
 secunda_mst,exceptions,12
-secunda_mst,hold_slack_ns,0.006679
+secunda_mst,hold_slack_ns,0.007393
 secunda_mst,max_delays_ns,20.232
 secunda_mst,period_ns,0.941
-secunda_mst,power_mw,100.883
-secunda_mst,setup_slack_ns,0.047668
-secunda_mst,synth_cells,38674
-secunda_mst,timed_endpoints,44248
-secunda_mst,wire_length_um,583024
+secunda_mst,power_mw,100.175
+secunda_mst,setup_slack_ns,0.030018
+secunda_mst,synth_cells,39003
+secunda_mst,timed_endpoints,44308
+secunda_mst,wire_length_um,600491
 secunda_mst_eco1,bench_mtp_cycles,64
 secunda_mst_eco1,cell_area_um2,7371.17
 secunda_mst_eco1,core_area_um2,134802
