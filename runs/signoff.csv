@@ -14,19 +14,19 @@ hdmi_port,synth_cells,16124
 hdmi_port,timed_endpoints,15135
 hdmi_port,wire_length_um,75572.3
 secunda_mst,bench_mtp_cycles,64
-secunda_mst,cell_area_um2,7396.38
+secunda_mst,cell_area_um2,7423.3
 secunda_mst,core_area_um2,134802
 secunda_mst,die_area_um2,136452
 secunda_mst,excepted_endpoints,2160
 secunda_mst,exceptions,12
-secunda_mst,hold_slack_ns,0.007393
+secunda_mst,hold_slack_ns,0.007409
 secunda_mst,max_delays_ns,20.232
 secunda_mst,period_ns,0.941
-secunda_mst,power_mw,100.175
-secunda_mst,setup_slack_ns,0.030018
+secunda_mst,power_mw,100.176
+secunda_mst,setup_slack_ns,0.030016
 secunda_mst,synth_cells,39003
 secunda_mst,timed_endpoints,44308
-secunda_mst,wire_length_um,600491
+secunda_mst,wire_length_um,600749
 secunda_mst_eco1,bench_mtp_cycles,64
 secunda_mst_eco1,cell_area_um2,7371.17
 secunda_mst_eco1,core_area_um2,134802
