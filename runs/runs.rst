@@ -57,6 +57,9 @@ Run    Level        Change                               Stage      WNS (ps)    
 27     secunda_mst  release 1.4, revision 1              sign-off   +47.7        0            +6.7        5         0    37.4%, 48,087 cells
 27     eco1         release 1.4, revision 2              sign-off   +47.6        0            +3.1        n/r       0    37.5%, 48,395 cells
 27     eco2         release 1.4, revision 3              sign-off   +47.6        0            +3.1        n/r       0    37.5%, 48,395 cells
+28     hdmi_port    release 1.5, four mends              sign-off   +291.4       0            +12.3       0         0    64.2%, 18,784 cells
+28     secunda_mst  release 1.5, first layout            sign-off   +30.0        0            +7.4        7         0    37.5%, 48,471 cells
+28     secunda_mst  ring_clk hold repair, 30 ps more     sign-off   +30.0        0            +7.4        7         0    37.5%, 48,821 cells
 =====  ===========  ===================================  =========  ===========  ===========  ==========  ========  ===  ==================
 
 The rows of run 23 are ECO 1 on release 1.1's routed top (level
@@ -70,7 +73,9 @@ release 1.3's release run. The row of run 26 is ECO 2 on revision 2's
 routed top of release 1.3 (level ``secunda_mst_eco2``), from its sign-off
 run in the working tree. The rows of run 27 are the sign-off figures of
 release 1.4's clean run, whose layouts are bit for bit those of runs 25 and
-26. Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
+26. The rows of run 28 are release 1.5's sign-off runs in the working
+tree; the second top row is the layout with the hold repair that flat
+timing needed, which release 1.5 keeps. Runs 05, 09 and 21 are mutation runs of the testbenches and have no layout
 figures, run 15 compares the partition's timing view with flat timing
 on the layout of run 13, run 19 counts the registers without a clock in
 flat timing of the run 17 layout, and run 20 reads the hand-off views
