@@ -386,17 +386,12 @@ them asynchronously. The bound is longer in ``shift``, because with
 register of its domain directly. ``core_rst_n`` also resets every core_clk
 region through gate control.
 
-Each domain can be reset alone. Every FIFO that crosses from or into the
-domain is then emptied by the reset handshake and reads as full and empty
-from the first clock edge of the reset until both sides are out of reset,
-and the state of the other domains is kept. A register bridge does not
-acknowledge while the domain behind it is in reset, except for an access
-that meets the first clock edge of the reset, which is carried out and
-acknowledged while the reset wins over its write. It carries out a request
-that is still up when that reset ends. An ``rx_rst_nN`` pulse that arrives
-while rx_clkN is stopped is kept by the synchronizer and takes effect when
-the clock returns, and the port's lock status reads 0 from the assertion all
-the same.
+Each domain can be reset alone, and the state of the other domains is
+kept. The crossing FIFOs and register bridges follow the reset rules of
+sections 7.3 and 7.4 of the interface specification. An ``rx_rst_nN`` pulse
+that arrives while rx_clkN is stopped is kept by the synchronizer and takes
+effect when the clock returns, and the port's lock status reads 0 from the
+assertion all the same.
 
 5.2 Power-up
 ------------
@@ -573,13 +568,13 @@ File                                     Corner    Rests on
 The views that serve each mode are listed below. The LEF, GDS, netlist and
 SPEF serve both.
 
-=====  ===================================================  ===================
-Mode   Liberty at SS, TT and FF (library of the same name)  Constraints
-=====  ===================================================  ===================
-func   ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``   ``LEVEL_func.sdc``
-shift  ``LEVEL_shift_ss.lib``, ``LEVEL_shift_tt.lib``,      ``LEVEL_shift.sdc``
+=====  ========================================================  ===================
+Mode   Liberty at SS, TT and FF (library of the same name)       Constraints
+=====  ========================================================  ===================
+func   ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``        ``LEVEL_func.sdc``
+shift  ``LEVEL_shift_ss.lib``, ``LEVEL_shift_tt.lib``,           ``LEVEL_shift.sdc``
        ``LEVEL_shift_ff.lib``
-=====  ===================================================  ===================
+=====  ========================================================  ===================
 
 Each Liberty view is written in a session of its own with propagated
 clocks, and the top's views of each mode rest on the partition's views of
@@ -740,16 +735,18 @@ ungated groups of the core register block (design specification, section
 
 The items below are open or were not checked.
 
-- **Global overflow.** The top's global route ends 5 tracks over its
-  adjusted capacity, one on each of five edges where the bus strip meets
-  the west leg. Detailed routing leaves no marker.
+- **Global overflow.** The top's global route ends a few tracks over its
+  adjusted capacity, where the bus strip meets the west leg and in the
+  strip. Detailed routing leaves no marker. The README gives the present
+  figure.
 - **Falling edge.** The block's trees are balanced on the rising edge of
   core_clk, and its falling edge reaches the leaves 20 to 50 ps later at
   SS. Only the scan lockup latches use it, and they are clocked from
   higher in the tree to make up for it.
-- **Top cells.** The top has 38,674 cells at synthesis, near its planned
+- **Top cells.** The top's cell count at synthesis is near its planned
   39,000 and above the specification's ceiling of 32,000. The sign-off size
-  check allows 1.5 times the ceiling and passes.
+  check allows 1.5 times the ceiling and passes. The README gives the
+  present count.
 - **SRAM.** ``fakeram_256x64`` stands in for the SRAM. A real SRAM must
   match its footprint and pins, and needs layout, Liberty at SS and FF and
   a power figure in place of the assumed 4 mW.

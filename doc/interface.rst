@@ -365,7 +365,8 @@ Slot content        Lanes 0..3
 MTP header          0x11C on every lane
 ACT header          the ACT symbol of section 6.5 on every lane
 unallocated slot    0x000 on every lane
-data slot           four consecutive symbols of the stream
+data slot           four consecutive symbols of the stream, or the last one
+                    to three symbols of a line followed by SF (section 6.3)
 stuff slot          SF on every lane
 ==================  ================================================
 
@@ -520,8 +521,10 @@ in that cycle.
 A bridge holds the address, data and direction stable while its request is
 up, and the other domain acknowledges after it has acted. Request and
 acknowledge each pass a two-flop synchronizer. While the other domain is in
-reset it does not acknowledge. A request still up when that reset ends is
-then carried out.
+reset it does not acknowledge, except for an access that meets the first
+clock edge of the reset, which is carried out and acknowledged, and the
+reset wins over its write. A request still up when that reset ends is then
+carried out.
 
 7.4 FIFO reset handshake
 ------------------------
