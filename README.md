@@ -227,8 +227,10 @@ Closed:
 - The layout tool's own commands are called through procedures in
   `tools/layout_commands.tcl` and, for the ECO scripts, `tools/eco_commands.tcl`.
 - CI passed on a clean checkout of commit 7d366cb in 8.3 minutes, while
-  run 28's release run ran beside it, and on commit c0791e2, which adds
-  only the record of run 28, in 9.1 minutes.
+  run 28's release run ran beside it, on commit c0791e2, which adds only
+  the record of run 28, in 9.1 minutes, and on commit 21d85bd, which
+  changes only the interface specification and integration notes, in 8.8
+  minutes.
 
 Open, with its row in `signoff/pending`:
 
@@ -377,7 +379,7 @@ equivalence check of the placed netlist, runs the four-state reset check of
 both levels with its failing cases, runs the early sign-off of both levels,
 takes the partition to GDS for its scan shift check and that check's
 failing cases, and times the routed partition flat in both modes at SS and
-FF with the count of registers without a clock. CI passed on a clean checkout of commit c0791e2 in 9.1 minutes on 15 cores.
+FF with the count of registers without a clock. CI passed on a clean checkout of commit 21d85bd in 8.8 minutes on 15 cores.
 
 `make signoff` builds both levels to GDS, with their spare cells, hand-off
 views and pictures. It signs off the partition and then the top, and runs
